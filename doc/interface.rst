@@ -47,53 +47,53 @@ Code  Name          Meaning
 The ports of ``ktr_top`` are listed below. N is 0 to 3. Directions are seen
 from the block.
 
-================================ ===== ====== ===========================================
-Port                             Dir   Width  Description
-================================ ===== ====== ===========================================
-``clk``                          in    1      Core clock, 1.0 GHz
-``rst_n``                        in    1      Core reset, active low, asynchronous assert
-``aclk``                         in    1      AXI4-Lite clock, 500 MHz, rising edges on
-                                              every second ``clk`` rising edge
-``axi_aresetn``                  in    1      AXI4-Lite reset, active low
-``tck``                          in    1      TAP clock, 25 MHz, asynchronous
-``trst_n``                       in    1      TAP reset, active low, asynchronous
-``tms``, ``tdi``                 in    1      TAP mode select and data in
-``tdo``                          out   1      TAP data out, from a rising-edge register
-``tdo_en``                       out   1      TAP data out enable (Shift-IR or Shift-DR)
-``scan_mode``                    in    1      Scan test mode, static
-``scan_en``                      in    1      Scan shift enable
-``scan_in[15:0]``                in    16     Scan chain inputs
-``scan_out[15:0]``               out   16     Scan chain outputs
-``reqN_valid``, ``reqN_ready``   in,out 1     Lookup request handshake
-``reqN_tag[15:0]``               in    16     Key tag
-``reqN_nsid[31:0]``              in    32     Namespace ID
-``reqN_dir``                     in    1      0 write (encryption order), 1 read
-``reqN_cmd[11:0]``               in    12     Command ID, returned with the response
-``rspN_valid``                   out   1      Response beat valid (no ready)
-``rspN_key[127:0]``              out   128    Round key, zero on an error beat
-``rspN_cmd[11:0]``               out   12     Command ID of the request
-``rspN_last``                    out   1      Last beat (beat 30, or the error beat)
-``rspN_error``                   out   1      Error beat
-``rspN_status[2:0]``             out   3      Status code (section 1)
-``rspN_gen[7:0]``                out   8      Slot generation at lookup, zero on an error
-``cplN_valid``, ``cplN_ready``   in,out 1     Completion handshake
-``cplN_tag[15:0]``               in    16     Tag whose in-flight count is released
-``inj_valid``, ``inj_ready``     in,out 1     Injection stream handshake
-``inj_data[63:0]``               in    64     Injection beat
-``inj_last``                     in    1      Last beat of a frame
-``axi_awvalid``, ``axi_awready`` in,out 1     AXI4-Lite write address
-``axi_awaddr[11:0]``             in    12
-``axi_wvalid``, ``axi_wready``   in,out 1     AXI4-Lite write data
-``axi_wdata[31:0]``              in    32
-``axi_wstrb[3:0]``               in    4
-``axi_bvalid``, ``axi_bready``   out,in 1     AXI4-Lite write response
-``axi_bresp[1:0]``               out   2
-``axi_arvalid``, ``axi_arready`` in,out 1     AXI4-Lite read address
-``axi_araddr[11:0]``             in    12
-``axi_rvalid``, ``axi_rready``   out,in 1     AXI4-Lite read data
-``axi_rdata[31:0]``              out   32
-``axi_rresp[1:0]``               out   2
-================================ ===== ====== ===========================================
+================================ ====== ====== ===========================================
+Port                             Dir    Width  Description
+================================ ====== ====== ===========================================
+``clk``                          in     1      Core clock, 1.0 GHz
+``rst_n``                        in     1      Core reset, active low, asynchronous assert
+``aclk``                         in     1      AXI4-Lite clock, 500 MHz, rising edges on
+                                               every second ``clk`` rising edge
+``axi_aresetn``                  in     1      AXI4-Lite reset, active low
+``tck``                          in     1      TAP clock, 25 MHz, asynchronous
+``trst_n``                       in     1      TAP reset, active low, asynchronous
+``tms``, ``tdi``                 in     1      TAP mode select and data in
+``tdo``                          out    1      TAP data out, from a rising-edge register
+``tdo_en``                       out    1      TAP data out enable (Shift-IR or Shift-DR)
+``scan_mode``                    in     1      Scan test mode, static
+``scan_en``                      in     1      Scan shift enable
+``scan_in[15:0]``                in     16     Scan chain inputs
+``scan_out[15:0]``               out    16     Scan chain outputs
+``reqN_valid``, ``reqN_ready``   in,out  1     Lookup request handshake
+``reqN_tag[15:0]``               in     16     Key tag
+``reqN_nsid[31:0]``              in     32     Namespace ID
+``reqN_dir``                     in     1      0 write (encryption order), 1 read
+``reqN_cmd[11:0]``               in     12     Command ID, returned with the response
+``rspN_valid``                   out    1      Response beat valid (no ready)
+``rspN_key[127:0]``              out    128    Round key, zero on an error beat
+``rspN_cmd[11:0]``               out    12     Command ID of the request
+``rspN_last``                    out    1      Last beat (beat 30, or the error beat)
+``rspN_error``                   out    1      Error beat
+``rspN_status[2:0]``             out    3      Status code (section 1)
+``rspN_gen[7:0]``                out    8      Slot generation at lookup, zero on an error
+``cplN_valid``, ``cplN_ready``   in,out  1     Completion handshake
+``cplN_tag[15:0]``               in     16     Tag whose in-flight count is released
+``inj_valid``, ``inj_ready``     in,out  1     Injection stream handshake
+``inj_data[63:0]``               in     64     Injection beat
+``inj_last``                     in     1      Last beat of a frame
+``axi_awvalid``, ``axi_awready`` in,out  1     AXI4-Lite write address
+``axi_awaddr[11:0]``             in     12
+``axi_wvalid``, ``axi_wready``   in,out  1     AXI4-Lite write data
+``axi_wdata[31:0]``              in     32
+``axi_wstrb[3:0]``               in     4
+``axi_bvalid``, ``axi_bready``   out,in  1     AXI4-Lite write response
+``axi_bresp[1:0]``               out    2
+``axi_arvalid``, ``axi_arready`` in,out  1     AXI4-Lite read address
+``axi_araddr[11:0]``             in     12
+``axi_rvalid``, ``axi_rready``   out,in  1     AXI4-Lite read data
+``axi_rdata[31:0]``              out    32
+``axi_rresp[1:0]``               out    2
+================================ ====== ====== ===========================================
 
 3. Lookup requests and responses
 ================================
@@ -121,8 +121,9 @@ latency is the same for every bank and requester.
 A failed request returns exactly one beat with ``rspN_error``,
 ``rspN_last`` and the status code, ``rspN_key`` and ``rspN_gen`` zero and
 ``rspN_cmd`` set. An unsupported tag (bits [15:8] not zero at 32 slots) is
-answered by the top and never reaches a bank. A lookup is checked in the
-bank in this order:
+answered by the top and never reaches a bank. Its error beat has the same
+latency as the first beat of a stream and occupies the response channel for
+that one cycle only. A lookup is checked in the bank in this order:
 
 1. If the slot has a replacement pending, the lookup waits in the bank's
    wait queue and is not counted. If the queue is full it gets BUSY.
@@ -227,40 +228,45 @@ reads 1 afterwards.
 
 The registers are listed below. RO registers ignore writes with OKAY.
 
-======= ============== ==== ==========================================================
-Offset  Name           Type Fields
-======= ============== ==== ==========================================================
-0x000   ID             RO   0x4B545201
-0x004   CONFIG         RO   [15:0] tags (256), [23:16] slots per bank (32),
-                            [27:24] macros per bank (4)
-0x008   STATUS         RO   [0] core in reset, [1] injection busy, [2] INVALIDATE busy,
-                            [3] MBIST busy, [4] ``bist_mode``
-0x010-  KEK0-KEK7      WO   KEK, KEK0 holds key bytes 0 to 3 (byte 0 in [31:24]).
-0x02C                       Reads return zero.
-0x030   INJ_STATUS     RO   [0] result present, [1] last frame good, [3:2] last reason
-                            (0 integrity, 1 unsupported tag, 2 header mismatch,
-                            3 framing), [31:16] last tag
-0x034   INJ_GOOD       RO   Frames committed (wraps at 2^32)
-0x038   INJ_FAIL       RO   Frames rejected
-0x040   SLOT_SEL       RW   [15:0] tag. A write takes a snapshot of the slot.
-0x044   SLOT_STATE     RO   [0] valid, [1] replace pending, [2] snapshot done,
-                            [3] unsupported tag, [15:8] generation,
-                            [31:16] in-flight count
-0x048   SLOT_NSID      RO   Namespace ID of the snapshot
-0x050   INVALIDATE     WO   [15:0] tag. Starts an INVALIDATE of the slot.
-0x054   INV_STATUS     RO   [0] busy, [1] done, [2] rejected: unsupported tag,
-                            [3] rejected: busy
-0x060   ERR_UNSUPPORTED RW  Lookups answered UNSUPPORTED. A write clears.
-0x064   ERR_RELEASE    RW   Completions dropped at a zero count. A write clears.
-0x068   ERR_CPL_TAG    RW   Completions dropped with an unsupported tag. A write clears.
-0x070   BIST_CTRL      WO   [0] start
-0x074   BIST_STATUS    RO   [0] busy, [1] done, [2] pass (all macros), [3] owner
-                            (0 AXI4-Lite, 1 TAP), [4] slots invalidated,
-                            [5] last start rejected
-0x078   BIST_FAIL      RO   Bit 4b+m: macro m of bank b failed
-0x080-  BIST_ADDR0-7   RO   BIST_ADDRb [8m+7:8m]: first failing address of macro m of
-0x09C                       bank b (zero if it passed)
-======= ============== ==== ==========================================================
+======= =============== ==== ==========================================================
+Offset  Name            Type Fields
+======= =============== ==== ==========================================================
+0x000   ID              RO   0x4B545201
+0x004   CONFIG          RO   [15:0] tags (256), [23:16] slots per bank (32),
+                             [27:24] macros per bank (4)
+0x008   STATUS          RO   [0] core in reset, [1] injection busy, [2] INVALIDATE busy,
+                             [3] MBIST busy, [4] ``bist_mode``
+0x010-  KEK0-KEK7       WO   KEK, KEK0 holds key bytes 0 to 3 (byte 0 in [31:24]).
+0x02C                        Reads return zero.
+0x030   INJ_STATUS      RO   [0] result present, [1] last frame good, [3:2] last reason
+                             (0 integrity, 1 unsupported tag, 2 header mismatch,
+                             3 framing), [31:16] last tag
+0x034   INJ_GOOD        RO   Frames committed (wraps at 2^32)
+0x038   INJ_FAIL        RO   Frames rejected
+0x040   SLOT_SEL        RW   [15:0] tag. A write takes a snapshot of the slot.
+0x044   SLOT_STATE      RO   [0] valid, [1] replace pending, [2] snapshot done,
+                             [3] unsupported tag, [15:8] generation,
+                             [31:16] in-flight count
+0x048   SLOT_NSID       RO   Namespace ID of the snapshot
+0x050   INVALIDATE      WO   [15:0] tag. Starts an INVALIDATE of the slot.
+0x054   INV_STATUS      RO   [0] busy, [1] done, [2] rejected: unsupported tag,
+                             [3] rejected: busy (an INVALIDATE waiting
+                             or running, an MBIST run, or the core in reset)
+0x060   ERR_UNSUPPORTED  RW  Lookups answered UNSUPPORTED. A write clears.
+0x064   ERR_RELEASE     RW   Completions dropped at a zero count. A write clears.
+0x068   ERR_CPL_TAG     RW   Completions dropped with an unsupported tag. A write clears.
+0x070   BIST_CTRL       WO   [0] start
+0x074   BIST_STATUS     RO   [0] busy, [1] done, [2] pass (all macros), [3] owner
+                             (0 AXI4-Lite, 1 TAP), [4] slots invalidated,
+                             [5] last start rejected
+0x078   BIST_FAIL       RO   Bit 4b+m: macro m of bank b failed
+0x080-  BIST_ADDR0-7    RO   BIST_ADDRb [8m+7:8m]: first failing address of macro m of
+0x09C                        bank b (zero if it passed)
+======= =============== ==== ==========================================================
+
+An INVALIDATE waits while an injected key is being replaced, since one
+replacement runs at a time, and then runs. Bits 1 to 3 of INV_STATUS hold
+until the next INVALIDATE write.
 
 The snapshot is taken after the SLOT_SEL write's response and is complete
 when SLOT_STATE bit 2 is set, at most 16 ``clk`` cycles later. A tag at or
@@ -317,20 +323,20 @@ more flip-flops of its own clock, so assertion also reaches the registers
 on a clock edge. No port accepts a transfer while the logic behind it is in
 reset. The minimum lengths and effects are listed below.
 
-============== ============ ==================================================================
-Reset          Minimum      Effect when asserted alone
-============== ============ ==================================================================
-``rst_n``      8 ``clk``    Every slot invalid with count and generation zero, queues and
-                            pipelines empty, any replacement or MBIST run abandoned.
-                            ``reqN_ready``, ``cplN_ready`` and ``inj_ready`` low and no
-                            ``rspN_valid`` from the third edge after assertion. Registers stay
-                            accessible, STATUS bit 0 is set, and INVALIDATE or BIST_CTRL
-                            written meanwhile are rejected. KEK is kept.
-``axi_aresetn`` 8 ``aclk``  Register file cleared, KEK included, counters zero. AXI4-Lite
-                            ready and valid outputs low. The core keeps running. A running
-                            INVALIDATE or MBIST completes, and its result is lost.
-``trst_n``     one ``tck``  TAP in Test-Logic-Reset, no start pending. Needs no ``tck`` edge.
-============== ============ ==================================================================
+================= ============ ==================================================================
+Reset             Minimum      Effect when asserted alone
+================= ============ ==================================================================
+``rst_n``         8 ``clk``    Every slot invalid with count and generation zero, queues and
+                               pipelines empty, any replacement or MBIST run abandoned.
+                               ``reqN_ready``, ``cplN_ready`` and ``inj_ready`` low from the
+                               fourth edge after assertion, no ``rspN_valid`` from the sixth. Registers stay
+                               accessible, STATUS bit 0 is set, and INVALIDATE or BIST_CTRL
+                               written meanwhile are rejected. KEK is kept.
+``axi_aresetn``    8 ``aclk``  Register file cleared, KEK included, counters zero. AXI4-Lite
+                               ready and valid outputs low. The core keeps running. A running
+                               INVALIDATE or MBIST completes, and its result is lost.
+``trst_n``        one ``tck``  TAP in Test-Logic-Reset, no start pending. Needs no ``tck`` edge.
+================= ============ ==================================================================
 
 The first transfer after a reset ends is accepted: on the first ``clk``
 edge after ``rst_n`` rises at which the port's ready is high, within 6
@@ -344,59 +350,59 @@ than ``clk`` and the static test inputs (``scan_mode``, ``scan_en``,
 ``bist_mode``) is captured by a register. All ports lie on the south edge.
 E is the edge at which the bank samples an input.
 
-======================= ===== ============ =================================================
-Port                    Dir   Width        Description
-======================= ===== ============ =================================================
-``clk``                 in    1            Core clock
-``rst_n``               in    1            Synchronous reset from the top, registered
-``scan_mode``           in    1            Static
-``scan_en``             in    1            Scan shift enable, clock gate test enable
-``scan_in``/``scan_out`` in/out 16         Scan chains, stitched after synthesis
-``bist_mode``           in    1            Static, selects the collars' BIST side
-``lkp_valid``           in    1            Lookup, at most one per 30 cycles
-``lkp_ready``           out   1            Low in reset and with ``bist_mode``
-``lkp_slot``            in    SLOT_W (5)   Slot
-``lkp_nsid``            in    32           Namespace ID
-``lkp_dir``             in    1            Direction
-``lkp_cmd``             in    12           Command ID
-``lkp_port``            in    2            Requester
-``rpl_valid``           out   1            The queue head is ready for replay
-``rpl_port``            out   2            Requester of the queue head
-``rpl_grant``           in    1            Replay grant, one cycle, never with
-                                           ``lkp_valid``
-``key_valid``           out   1            Stream or error beat
-``key_data``            out   128          Round key
-``key_port``            out   2            Requester
-``key_cmd``             out   12           Command ID
-``key_last``            out   1            Last beat
-``key_error``           out   1            Error beat
-``key_status``          out   3            Status code
-``key_gen``             out   8            Generation
-``rel_valid``           in    1            Release of one in-flight count
-``rel_ready``           out   1            Low in reset
-``rel_slot``            in    SLOT_W       Slot
-``rel_error``           out   1            One-cycle pulse: a release found a zero count
-``sts_req``             in    1            Slot status request
-``sts_slot``            in    SLOT_W       Slot
-``sts_valid``           out   1            One-cycle pulse, high after E+2
-``sts_data``            out   58           [31:0] namespace ID, [47:32] count,
-                                           [55:48] generation, [56] valid, [57] pending
-``upd_valid``           in    1            Slot update
-``upd_ready``           out   1            Update holding register free
-``upd_op``              in    2            0 BEGIN, 1 WRITE, 2 COMMIT, 3 INVALIDATE
-``upd_slot``            in    SLOT_W       Slot
-``upd_index``           in    5            Round-key index 0 to 29 (WRITE)
-``upd_data``            in    128          Round key (WRITE)
-``upd_nsid``            in    32           Namespace ID (COMMIT)
-``upd_drained``         out   1            The pending slot's count is zero and none of
-                                           its streams remains in the pipeline
-``bank_idle``           out   1            No lookup in the pipeline, queue empty, no
-                                           stream, no update held or pending
-``bist_start``          in    1            One-cycle pulse, only with ``bist_mode``
-``bist_done``           out   1            Level, cleared by ``bist_start``
-``bist_fail``           out   MACROS (4)   Per-macro fail, valid with ``bist_done``
-``bist_fail_addr``      out   8 x MACROS   First failing address per macro
-======================= ===== ============ =================================================
+======================== ====== ============ =================================================
+Port                     Dir    Width        Description
+======================== ====== ============ =================================================
+``clk``                  in     1            Core clock
+``rst_n``                in     1            Synchronous reset from the top, registered
+``scan_mode``            in     1            Static
+``scan_en``              in     1            Scan shift enable, clock gate test enable
+``scan_in``/``scan_out``  in/ou t 16         Scan chains, stitched after synthesis
+``bist_mode``            in     1            Static, selects the collars' BIST side
+``lkp_valid``            in     1            Lookup, at most one per 30 cycles
+``lkp_ready``            out    1            Low in reset and with ``bist_mode``
+``lkp_slot``             in     SLOT_W (5)   Slot
+``lkp_nsid``             in     32           Namespace ID
+``lkp_dir``              in     1            Direction
+``lkp_cmd``              in     12           Command ID
+``lkp_port``             in     2            Requester
+``rpl_valid``            out    1            The queue head is ready for replay
+``rpl_port``             out    2            Requester of the queue head
+``rpl_grant``            in     1            Replay grant, one cycle, never with
+                                             ``lkp_valid``
+``key_valid``            out    1            Stream or error beat
+``key_data``             out    128          Round key
+``key_port``             out    2            Requester
+``key_cmd``              out    12           Command ID
+``key_last``             out    1            Last beat
+``key_error``            out    1            Error beat
+``key_status``           out    3            Status code
+``key_gen``              out    8            Generation
+``rel_valid``            in     1            Release of one in-flight count
+``rel_ready``            out    1            Low in reset
+``rel_slot``             in     SLOT_W       Slot
+``rel_error``            out    1            One-cycle pulse: a release found a zero count
+``sts_req``              in     1            Slot status request
+``sts_slot``             in     SLOT_W       Slot
+``sts_valid``            out    1            One-cycle pulse, high after E+2
+``sts_data``             out    58           [31:0] namespace ID, [47:32] count,
+                                             [55:48] generation, [56] valid, [57] pending
+``upd_valid``            in     1            Slot update
+``upd_ready``            out    1            Update holding register free
+``upd_op``               in     2            0 BEGIN, 1 WRITE, 2 COMMIT, 3 INVALIDATE
+``upd_slot``             in     SLOT_W       Slot
+``upd_index``            in     5            Round-key index 0 to 29 (WRITE)
+``upd_data``             in     128          Round key (WRITE)
+``upd_nsid``             in     32           Namespace ID (COMMIT)
+``upd_drained``          out    1            The pending slot's count is zero and none of
+                                             its streams remains in the pipeline
+``bank_idle``            out    1            No lookup in the pipeline, queue empty, no
+                                             stream, no update held or pending
+``bist_start``           in     1            One-cycle pulse, only with ``bist_mode``
+``bist_done``            out    1            Level, cleared by ``bist_start``
+``bist_fail``            out    MACROS (4)   Per-macro fail, valid with ``bist_done``
+``bist_fail_addr``       out    8 x MACROS   First failing address per macro
+======================== ====== ============ =================================================
 
 10.1 Partition timing
 ---------------------

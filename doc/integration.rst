@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. integration.rst : what chip integration needs to know
+.. ===========================================================================
+
+==============================
+Lericia-KTR Integration Notes
+==============================
+
+1. Block
+========
+
+Lericia-KTR (``ktr_top``) is delivered as a hardened block in ASAP7, with
+its eight key-bank partitions (``ktr_bank``) already placed inside it. The
+die is about 780 x 230 um, and the block uses every metal layer up to M9, so
+chip routing must pass around it. Ports and registers are specified in the
+interface specification.
+
+2. Clocks
+=========
+
+The block needs the three clocks below.
+
+========== ========= ====== ==============================================================
+Clock      Frequency Edge   Requirement at the block's pins
+========== ========= ====== ==============================================================
+``clk``    1.0 GHz   south  Core clock
+``aclk``   500 MHz   west   Divided from the same source as ``clk``, rising with every
+                            second rising edge of ``clk``
+``tck``    25 MHz    north  Asynchronous to both, may stop when the TAP is unused
+========== ========= ====== ==============================================================
+
+Paths between ``clk`` and ``aclk`` are timed as synchronous paths with the
+two edges exactly aligned at the pins. The chip's clock tree must deliver
+them that way. Any skew between the two adds to the crossing paths and must
+be agreed with the block, because the block's own timing allows only the
+30 ps setup and 8 ps hold uncertainty that every clock carries. The AXI4-Lite master
+must launch and capture on the shared edge.
+
+In the scan modes the ``aclk`` domain runs from ``clk`` through the block's
+test clock mux, so the tester drives ``clk`` alone.
+
+3. Resets
+=========
+
+The three resets are active low and independent. Their minimum lengths are
+listed below.
+
+================= ============ ====================================================
+Reset             Minimum      Note
+================= ============ ====================================================
+``rst_n``         8 ``clk``    ``clk`` must run while it is asserted
+``axi_aresetn``   8 ``aclk``   ``aclk`` must run while it is asserted
+``trst_n``        one ``tck``  Acts without ``tck``. Must be low at power-up
+================= ============ ====================================================
+
+Assertion of ``rst_n`` and ``axi_aresetn`` may be asynchronous, but it reaches
+the logic through flops of the domain's own clock, so a reset given with its
+clock stopped has no effect until the clock starts. At power-up, ``trst_n``
+must be low until the supply is stable, which keeps the TAP in
+Test-Logic-Reset with no MBIST start. ``rst_n`` and ``axi_aresetn`` may then
+be released in any order, and either may later be asserted alone while the
+other domain keeps running. The effect of each reset alone is given in the
+interface specification, section 9. After a release, the first transfer is
+accepted within 6 cycles, and no port accepts a transfer before.
+
+4. Ports
+========
+
+The port groups, their edges and their input and output delay budgets are
+listed below. Budgets count from the mean clock arrival at the port
+registers.
+
+====================================== ====== ==========================
+Group                                  Edge   Budget
+====================================== ====== ==========================
+Requester, response, completion (x4)   south  40% of 1.0 ns
+``clk``, ``rst_n``                     south  not budgeted
+Injection stream                       west   55% of 1.0 ns
+AXI4-Lite, ``aclk``                    west   50% of 2.0 ns
+TAP                                    north  50% of 40 ns
+Scan                                   north  50% of the mode's period
+====================================== ====== ==========================
+
+The requester side assumes AES-XTS engines that abut the south edge. The
+block is signed off with a ``BUFx2_ASAP7_75t_R`` driving every input and a
+10 fF load on every output. Its Liberty views hold no driver delay, so chip
+timing applies its own drivers. Drivers weaker or loads larger than those
+need the budgets timed again. ``axi_aresetn`` carries an input delay on
+``aclk`` like the other AXI4-Lite inputs.
+
+5. TAP
+======
+
+The block has a full IEEE 1149.1 TAP of its own with a 4-bit instruction
+register (IDCODE, BYPASS, BIST and SCAN_MODE). The chip decides whether it
+has pins of its own or is linked behind the chip's TAP. ``tdo`` is driven
+from a rising-edge register of ``tck`` so that it meets a 50% budget. The
+falling-edge retiming that IEEE 1149.1 asks of a device pin, and the output
+enable, are left to the chip's TDO pad, which must retime ``tdo`` on the
+falling edge of ``tck`` and use ``tdo_en`` as its enable.
+
+The IDCODE reads 0x14B54001 (version 1, part 0x4B54). Its manufacturer field
+(bits 11 to 1) reads zero and must be set to the chip maker's JEDEC code at
+integration. The value lives in the top level only, so a change rebuilds the
+top and leaves the partitions as they are.
+
+6. Power
+========
+
+The block's grid is a VDD and VSS mesh on M8 and M9, fed from bumps on a
+50 um pitch in a checkerboard, about 30 of each over the die. The chip's bump
+map must place bumps over the block on that pitch. The block's static IR drop
+budget is 2.4% at its heavier load (1.7% from the bumps to the partition pins
+and 0.7% inside a partition), which meets 3% at 1.25 times that load. Drop in
+the package and in the chip's supply ahead of the bumps is not included.
+
+The heavier load is MBIST on all 32 macros at once, about 192 mW in the
+SRAMs (an estimate, at 6 mW a macro). Normal traffic with four streams and an
+injection draws about 24 mW in the SRAMs, plus the logic.
+
+7. Test modes
+=============
+
+The modes and the levels that the chip must hold on the static pins are
+listed below.
+
+=========== ============================================ ============= ===========
+Mode        Clocks                                       ``scan_mode`` ``scan_en``
+=========== ============================================ ============= ===========
+``func``    ``clk`` 1.0 GHz, ``aclk`` 500 MHz, ``tck``   0             0
+``shift``   ``clk`` 100 MHz, ``tck``                     1             1
+``capture`` ``clk`` 1.0 GHz, ``tck``                     1             0
+``mbist``   as in ``func``                               0             0
+=========== ============================================ ============= ===========
+
+The block has 16 scan chains of about 2,000 flops each (an estimate until
+first synthesis), from ``scan_in[N]`` to ``scan_out[N]``, all on the north
+edge. Each passes a top segment and one chain of every partition, and the
+chains are equal in length within one flop. MBIST is started through the
+TAP's BIST instruction or through BIST_CTRL, needs ``scan_mode`` low, and
+takes about 2.6 us at 1.0 GHz after the block has quiesced. Per-macro
+results read through either path.
+
+8. Hand-off views
+=================
+
+The Makefile builds the views below.
+
+======================== ============================= =================================================
+View                     Levels                        Notes
+======================== ============================= =================================================
+GDS                      ``ktr_top``, ``ktr_bank``     The top's GDS holds the partitions and macros
+LEF abstract             ``ktr_top``, ``ktr_bank``     Pins, obstructions and supply pins
+Liberty                  ``ktr_top``, ``ktr_bank``     One file per corner, slow and fast, each written
+                                                       in a session with that corner alone, from an SDC
+                                                       without ``set_driving_cell``, so no arc holds
+                                                       the driver's delay
+Netlist                  ``ktr_top``, ``ktr_bank``     Final Verilog with scan and hold buffers
+SPEF                     ``ktr_top``, ``ktr_bank``     One file per corner
+SDC                      ``ktr_top``                   One file per mode (``func``, ``shift``,
+                                                       ``capture``, ``mbist``)
+Scan-chain definition    ``ktr_top``                   Order, length and inversion of every chain. The
+                                                       library's scan flop has only an inverted output,
+                                                       so a chain can invert
+TAP and register maps    ``ktr_top``                   The interface specification, sections 6 and 7
+======================== ============================= =================================================

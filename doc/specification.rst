@@ -1,0 +1,578 @@
+.. ===========================================================================
+.. specification.rst : function, structure and floorplan of Lericia-KTR
+.. ===========================================================================
+
+=================================
+Lericia-KTR Design Specification
+=================================
+
+1. Design
+=========
+
+Lericia-KTR (``ktr_top``) is the Key Per I/O key-tag resolver of an NVMe SSD
+controller. Four AES-XTS engines present a 16-bit key tag with a namespace
+ID, a direction and a command ID, and each receives the 30 AES-256 round keys
+of that tag in 30 consecutive cycles. Keys arrive wrapped (RFC 3394) from the
+security subsystem, are unwrapped and expanded inside the block, and replace
+a slot's key only after every command that still uses the old key has
+completed. The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
+100 C) as eight hardened key-bank partitions (``ktr_bank``, instances
+``u_bank0`` to ``u_bank7``) under one top. Ports and registers are defined in
+the interface specification, which this document follows.
+
+The main figures at the planned size are listed below.
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+Tags                            256 (8 banks x 32 slots)
+Round keys per slot             30 (15 tweak key, then 15 data key)
+SRAM macros                     4 ``fakeram_256x128`` per bank, 32 in all
+Requesters, completion ports    4 and 4
+Throughput                      4 round keys per cycle, requesters on
+                                different banks
+First round key                 sampled by the requester 11 cycles after the
+                                request, without contention
+Core clock                      1.0 GHz (``clk``), AXI4-Lite 500 MHz
+                                (``aclk``), TAP 25 MHz (``tck``)
+Instances                       about 22,000 per partition, 19,000 in the
+                                top, 195,000 placed in all
+Die                             about 780 x 230 um
+=============================== =============================================
+
+A tag selects bank ``tag mod 8`` and slot ``tag div 8``. A tag at or above
+``8 x SLOTS`` is unsupported, and the block checks all 16 bits of it on every
+path that carries a tag: lookups, completions, injected frames, INVALIDATE
+and slot readback. Lookups with an unsupported tag are answered by the top
+and never reach a bank.
+
+2. Units
+========
+
+2.1 Top
+-------
+
+The top contains the units below.
+
+================================ =============================================================
+Unit                             Function
+================================ =============================================================
+``ktr_req_port`` (x4)            Request register, full-tag range check, bank decode
+``ktr_xbar``                     Per-bank round-robin arbiter, bank and response-channel
+                                 reservations, replay grants, 8-to-4 response mux,
+                                 completion router
+``ktr_inject``                   Injection stream buffer for the header and wrapped key
+``ktr_unwrap``                   RFC 3394 unwrap on a 32-bit AES-256 decryption datapath,
+                                 integrity and header checks
+``ktr_keyexp``                   AES-256 key expansion, one round key per cycle, and the
+                                 slot replacement sequence
+``ktr_axi_regs``                 AXI4-Lite slave and register file on ``aclk``
+``ktr_tap``                      IEEE 1149.1 TAP on ``tck``
+``ktr_bist_ctrl``                MBIST start, quiesce, result collection, ``bist_mode``
+``ktr_clock_mux``                Wrapper of the test clock mux for the ``aclk`` domain
+``ktr_clock_gate``               Wrapper of the ICG cell
+``ktr_sync``                     Two-stage synchronizer
+``ktr_reset_sync``               Reset synchronizer and the two flops that follow it
+================================ =============================================================
+
+2.2 Key bank
+------------
+
+Each ``ktr_bank`` contains the units below.
+
+===================== ======================================================================
+Unit                  Function
+===================== ======================================================================
+``ktr_slot_table``    Per slot: valid, namespace ID, generation (8 bits), in-flight count
+                      (16 bits), replace pending. Single-cycle lookup with checks and count
+                      increment, one release per cycle, status snapshot
+``ktr_wait_queue``    Eight lookups that found their slot under replacement, replayed in
+                      arrival order
+``ktr_read_pipe``     Stripe address, SRAM read, macro select, InvMixColumns, output register
+``ktr_slot_writer``   Holding register for slot updates. A write waits until its macro is
+                      not read by a stream
+``ktr_sram`` (x M)    ``fakeram_256x128`` with its MBIST collar (input mux, comparator,
+                      first-fail capture)
+``ktr_bist_engine``   March C- on all macros of the bank in parallel
+===================== ======================================================================
+
+3. Lookups
+==========
+
+3.1 Pipeline
+------------
+
+A lookup passes the stages below. Edge 0 is the ``clk`` edge at which
+``reqN_valid`` and ``reqN_ready`` are both high. The partition input and
+output registers stand at edges 2 and 8, and no register is placed between a
+bank and the band of top logic.
+
+====== ===== =====================================================================
+Edge   Level Register loaded
+====== ===== =====================================================================
+0      top   Request register. Tag range check and bank decode follow it
+1      top   Grant, with the bank and response-channel reservations, toward the bank
+2      bank  Lookup input register (``lkp_*`` or ``rpl_grant`` sampled)
+3      bank  Slot table result after the checks and the count increment
+4      bank  Stripe address into the SRAM input register
+5      bank  SRAM read (the macro samples its address)
+6      bank  Collar register after the BIST compare tap
+7      bank  Macro select and InvMixColumns
+8      bank  Partition output register, ``key_valid`` high after this edge
+9      top   Response mux
+10     top   Output register, ``rspN_valid`` high after this edge
+11     port  The requester samples the first round key
+====== ===== =====================================================================
+
+The requirement allows the first round key to be sampled 12 cycles after the
+request, so the twelfth cycle is margin. Beats follow on consecutive cycles,
+and beat 30 is sampled at edge 40. The latency is the same for every bank and
+requester, which the reservations below depend on.
+
+3.2 Reservations
+----------------
+
+The crossbar keeps a reservation for each bank and each requester. A grant
+reserves both for 30 cycles, so a bank starts at most one stream every 30
+cycles and a response channel carries at most one stream at a time. Because
+the latency is fixed, two grants that do not overlap on a resource give beats
+that do not overlap on it either. A request is granted when its bank and its
+requester are both free. Requesters that compete for one bank are served
+round-robin, and a request that loses is held in its request register.
+
+The reservation is held for the full 30 cycles whatever the bank decides,
+because the outcome is known only in the bank. A lookup that fails a check
+uses one beat of it, and one that waits for a replacement uses none. A lookup
+with an unsupported tag takes no bank. The top answers it with one error beat
+(status UNSUPPORTED) and reserves the requester's channel for that one cycle.
+
+3.3 Replays
+-----------
+
+A bank raises ``rpl_valid`` when the head of its wait queue may be replayed,
+and ``rpl_port`` names the requester. From that cycle no new lookup is
+granted on that bank or on that requester. Pending replays are taken one at a
+time in the order in which they were raised. The replay being served gets
+``rpl_grant`` in the first cycle in which its bank and requester are both
+free, never in the same cycle as a ``lkp_valid`` to that bank, and the grant
+reserves both for 30 cycles like a lookup. The bank pops the queue head at
+the grant and checks it again.
+
+Every reservation ends within 30 cycles and none is renewed while a replay
+waits, so a replay is granted within 30 cycles of the grant of the replay
+before it. With at most one queue head per bank, a replay waits at most
+8 x 30 = 240 cycles after ``rpl_valid`` rises, however busy the other ports
+are. Responses on one requester can return out of request order after a
+replay, and the command ID tells them apart.
+
+3.4 Checks
+----------
+
+The slot table applies the checks in the order below, on new lookups and on
+replays alike.
+
+1. If the slot has a replacement pending, the lookup joins the wait queue and
+   is not counted. If the queue already holds eight entries, the lookup gets
+   BUSY instead, so ``lkp_ready`` never depends on the queue.
+2. Only when no replacement is pending is the slot checked for a key
+   (INVALID), for the lookup's namespace ID (NSID) and for a count below
+   65535 (COUNT).
+3. A lookup that passes increments the count in the same cycle and is
+   served.
+
+Replace pending is tested first, so a lookup for the new namespace during a
+drain, or any lookup during the first fill of an empty slot, waits and is
+served after COMMIT. A replayed lookup that finds a new replacement pending
+stays at the head of the queue. The outcomes of a lookup that meets a
+release, a BEGIN or a COMMIT in the same cycle are given in the interface
+specification, section 3.2.
+
+4. Slot replacement
+===================
+
+A good frame on the injection stream replaces the key of its tag in the steps
+below.
+
+==== ============== ======================================================================
+Step Unit           Action
+==== ============== ======================================================================
+1    ``ktr_inject`` Receives the 11-beat frame (header, then wrapped semiblocks C0 to C9)
+2    ``ktr_unwrap`` Runs the 54 AES-256 decryptions under the KEK and rejects the frame
+                    on an unsupported header tag, a bad integrity value, a P1 that
+                    differs from the header, or bad framing
+3    ``ktr_keyexp`` Waits until no other replacement or INVALIDATE is in progress
+4    ``ktr_keyexp`` Sends BEGIN. The bank sets replace pending, and lookups to the slot
+                    wait from then on
+5    bank           Raises ``upd_drained`` once the count is zero and no stream of the
+                    slot remains in the read pipeline
+6    ``ktr_keyexp`` Expands both keys and sends 30 WRITEs, one round key per cycle while
+                    ``upd_ready`` is high
+7    ``ktr_keyexp`` Sends COMMIT with the namespace ID. It acts after the last write has
+                    reached its macro, sets valid, the namespace ID and generation + 1,
+                    and clears replace pending
+8    bank           Raises ``rpl_valid`` for the waiting lookups of the slot
+==== ============== ======================================================================
+
+A rejected frame leaves the bank untouched and is reported in INJ_STATUS and
+INJ_FAIL. A frame that arrives while another replacement runs is held after
+its unwrap, and ``inj_ready`` falls only between frames.
+
+An INVALIDATE written to the register file runs steps 3 to 5 and 8. In place
+of the writes and COMMIT, the bank receives INVALIDATE, which clears valid and
+replace pending and advances the generation. The waiting lookups are then
+replayed and get INVALID. An INVALIDATE with an unsupported tag is rejected
+before BEGIN.
+
+5. MBIST
+========
+
+An MBIST run is started from BIST_CTRL or from the TAP's BIST register, and a
+start while a run is in progress is rejected. Before the collars are
+switched, the block is quiesced in this order:
+
+1. Every ``reqN_ready`` falls. ``inj_ready`` falls once no frame is being
+   received, so a frame that has started is completed.
+2. Requests already accepted are served, and pending replays keep being
+   granted.
+3. A frame already received is unwrapped, and a replacement or INVALIDATE
+   that is running or waiting is completed.
+4. ``bist_mode`` is set when every bank reports ``bank_idle`` and the unwrap
+   and replacement logic are empty.
+
+The wait queues are therefore empty before the collars select the BIST
+engine, and no replay can read March data as round keys. Each bank's engine
+then runs March C- on its macros in parallel. At 10 operations a word and one
+operation per cycle, a 256-word macro takes 2,560 cycles, so the whole block
+is tested in about 2.6 us. At the end every slot is made invalid with its
+generation advanced, as by INVALIDATE, because March C- leaves every word at
+zero. ``bist_mode`` then falls and the ports are released. Per-macro pass or
+fail and the first failing address hold until the next accepted start.
+Completions are accepted throughout the run.
+
+6. Memories
+===========
+
+Each bank holds M = ``SLOTS``/8 macros of ``fakeram_256x128`` (256 words of
+128 bits, 16.72 x 84.0 um, all pins on one 84 um edge on M4). Round key
+``w`` (0 to 29, tweak key first) of slot ``s`` is stored in macro ``w mod M``
+at address ``s x ceil(30/M) + w div M``, so a stream in encryption order
+reads the macros in turn. The layouts for the allowed sizes are listed below.
+
+======= === ============== ============= ================
+SLOTS   M   Words per slot Words used    Macros in block
+======= === ============== ============= ================
+24      3   10             240 of 256    24
+32      4   8              256 of 256    32
+40      5   6              240 of 256    40
+48      6   5              240 of 256    48
+======= === ============== ============= ================
+
+Reads have priority over writes. A WRITE waits in the bank's holding
+register while a stream reads its macro, with ``upd_ready`` low, so an
+injection can be slowed but never stalls a stream. In decryption order the
+pattern is irregular (at M = 4, beats 14 and 16 both read macro 1), and the
+writer must test the macro in every cycle.
+
+The macro's Liberty exists for the typical corner only. Sign-off applies a
+10% derate to it, which takes the clock-to-output time from 0.218 to about
+0.24 ns. Every figure in this document that rests on that model (read path
+margin, hold buffers at the macro inputs, SRAM power) is an estimate.
+
+7. Clocks
+=========
+
+The three clocks are listed below.
+
+========== ========= ======= ===================================================
+Clock      Frequency Enters  Relation
+========== ========= ======= ===================================================
+``clk``    1.0 GHz   south   Core clock of the top and the banks
+``aclk``   500 MHz   west    Rises with every second ``clk`` rising edge at the
+                             block's pins. Synchronous to ``clk``
+``tck``    25 MHz    north   Asynchronous to both
+========== ========= ======= ===================================================
+
+``aclk`` comes from the system's clock controller with its edges aligned to
+``clk`` at the block's pins, so the AXI4-Lite master and the block launch and
+capture on the same edge. Paths between ``clk`` and ``aclk`` are timed as
+synchronous paths, and the two trees are built so that their insertion delays
+match at the crossing registers. Between the TAP and the core, control
+crosses through two-stage synchronizers, and result reads are qualified by
+the synchronized BIST done flag.
+
+With ``scan_mode`` high, ``ktr_clock_mux`` feeds the ``aclk`` domain from
+``clk``, so the tester drives one clock and the ``aclk`` domain must also
+close at 1.0 ns in ``capture``.
+
+8. Modes
+========
+
+The four modes and their static pins are listed below. ``bist_mode`` is an
+internal net, held by case analysis on the output of its dont-touch buffer.
+
+=========== ======== ================== ======= ============= =========== =============
+Mode        ``clk``  ``aclk``           ``tck`` ``scan_mode`` ``scan_en`` ``bist_mode``
+=========== ======== ================== ======= ============= =========== =============
+``func``    1.0 ns   2.0 ns             40 ns   0             0           0
+``shift``   10 ns    ``clk`` (test mux) 40 ns   1             1           0 (forced)
+``capture`` 1.0 ns   ``clk`` (test mux) 40 ns   1             0           0 (forced)
+``mbist``   1.0 ns   2.0 ns             40 ns   0             0           1
+=========== ======== ================== ======= ============= =========== =============
+
+In ``func`` the collars pass the functional path, and in ``mbist`` they
+select the BIST engine. The ICG test enable is ``scan_en``, so every gated
+clock runs in shift. ``scan_mode``, ``scan_en`` and ``bist_mode`` are not
+registered at the partition boundary, so case analysis on the partition
+ports reaches the logic. The constraints and their reasons are given in
+Constraints and Budgets.
+
+9. Resets
+=========
+
+``rst_n`` and ``axi_aresetn`` are asserted asynchronously at the pins. Each
+enters a two-stage reset synchronizer on its own clock, whose output is
+cleared at once and released after two edges. Two plain flops of the same
+clock follow the synchronizer, and only their output drives the synchronous
+resets of the domain. Assertion therefore reaches every register on a clock
+edge, with the same timing as any other path, and a reset that falls just
+before an edge cannot clear some bits of a register one edge before the
+others. The partition receives ``rst_n`` from the top and registers it once
+more.
+
+The resets are summarized below. What each does when asserted alone is given
+in full in the interface specification, section 9.
+
+================= ============ ======================== ===================================
+Reset             Minimum      Registers reset at       Effect alone
+================= ============ ======================== ===================================
+``rst_n``         8 ``clk``    top at edge 3, banks at  Core and banks cleared, every slot
+                               edge 4                   invalid, register file kept
+``axi_aresetn``   8 ``aclk``   at ``aclk`` edge 3       Register file cleared with the KEK,
+                                                        core keeps running
+``trst_n``        one ``tck``  at once (asynchronous)   TAP in Test-Logic-Reset, no start
+                                                        pending
+================= ============ ======================== ===================================
+
+Edges are counted from the first one after the reset falls. A fall that
+lands close to that edge can leave the first plain flop settling either way,
+and then every figure is one edge later, so the last bank register is reset
+by edge 5 at the latest. Eight cycles leave three edges of margin beyond
+it. Both clocks must run while their resets are asserted, because assertion
+passes through flops. The TAP is cleared directly by ``trst_n`` with
+asynchronously reset flops, as IEEE 1149.1 requires, and needs no ``tck``
+edge.
+
+10. Test
+========
+
+10.1 Scan
+---------
+
+Each partition has 16 scan chains, equal in length within one flop and
+ordered by placement. Each partition chain ends in a lockup latch on the
+partition's clock at its ``scan_out``. Block chain N runs from
+``scan_in[N]`` through a top segment, then chain N of ``u_bank0`` to
+``u_bank7`` in that order, and ends on a rising-edge top flop near the north
+edge that drives ``scan_out[N]``. That flop keeps the falling-edge lockup
+latch of ``u_bank7`` off the port path, which could not meet the output
+budget. The top segments are sized so that the 16 block chains are equal
+within one flop, and a lockup latch sits at every crossing between clock
+trees.
+
+With about one instance in six a flop, a partition chain holds about 230
+flops and a block chain about 2,000, so a load at 100 MHz takes about 20 us
+(an estimate until first synthesis). Scan nets must add at most 5% to the
+routed wire length at each level.
+
+The TAP and the reset synchronizers are kept out of the chains. The flop
+behind ``bist_mode`` in ``ktr_bist_ctrl`` is scanned, so its output is
+forced to 0 while ``scan_mode`` is high, ahead of the dont-touch buffer. A
+pattern can then never switch the collars during capture, and the value 0
+that the shift and capture constraints set on the buffer output is the value
+that the logic sees.
+
+10.2 MBIST
+----------
+
+MBIST runs as described in section 5, started from the TAP or from
+AXI4-Lite, and per-macro pass or fail and the first failing address are
+readable through both.
+
+11. Floorplan
+=============
+
+11.1 Partition
+--------------
+
+The partition is a 2:1 rectangle with its long edge horizontal, at a starting
+utilization of 56%, counted as standard cells plus macros over the core area.
+Its size follows from the two areas:
+
+* Macros: 4 x 16.72 x 84.0 = 5,618 um2.
+* Standard cells: 22,000 instances at an average of about 0.16 um2 give
+  3,520 um2. The average is an estimate for ASAP7 logic in which about one
+  instance in six is a scan flop (SDFHx1, 0.36 um2) and most of the rest are
+  two-input gates and buffers of 0.06 to 0.13 um2.
+
+The core area is (5,618 + 3,520) / 0.56 = 16,320 um2. As a 2:1 rectangle this
+is about 180 x 90 um, which the floorplan script rounds to whole rows.
+
+The 84 um macros stand upright across nearly the full height. With about
+1 um of clearance at each end the core must be at least 86 um tall, which a
+2:1 core at 56% reaches only with at least 2,670 um2 of standard cells (about
+16,700 instances). At 24 slots the core would be about 166 x 83 um, shorter
+than a macro, so a change of ``SLOTS`` from 32 redoes the partition
+floorplan before placement. The script derives the arrangement from the
+macros it finds and fails when they do not fit.
+
+The four macros are placed as two back-to-back pairs with their pin edges
+facing two logic columns, from west to east:
+
+========== ============== ==========================================================
+Position   Orientation    Content
+========== ============== ==========================================================
+M0         MY             Flush with the west edge, pins facing east
+Column A   Logic          Lookup port, slot table, read pipeline output
+M1, M2     R0, MY         Back to back, pins facing west and east
+Column B   Logic          Slot writer, second half of the collars
+M3         R0             Flush with the east edge, pins facing west
+========== ============== ==========================================================
+
+The macros take 66.9 um of the width, and the two columns share the
+remaining 113 um. Standard cells fill about 35% of the rows beside the
+macros at the start, and scan, lockup latches and hold buffers take rows
+from the same area. Signals cross the macros on M5 and M6.
+
+All ports are placed on M5 along the south edge in front of the two columns.
+The partition has about 540 signal ports, so on the 113 um of column front
+they stand about 0.2 um apart, one on every fourth or fifth M5 track
+(0.048 um pitch).
+
+11.2 Die
+--------
+
+The eight partitions stand in two rows of four, all R0 with their port edge
+to the south. ``u_bank0`` to ``u_bank3`` form the south row and abut the band
+of top logic along the south edge. ``u_bank4`` to ``u_bank7`` form the north
+row, one 10 um channel above. The band holds the crossbar in the middle, the
+injection, unwrap, key-expansion and AXI4-Lite logic at the west end, and the
+TAP and BIST controller near the middle. North-row signals drop to the band
+on M7 over the south row, because the partitions route M1 to M6 only. TAP
+and scan ports on the north edge reach the band through the vertical
+channels.
+
+The outline follows from the partition size ``w x h``, the channel width
+``c``, the side margins ``s``, the band height ``b`` and a north strip ``n``:
+
+* Width: ``W = 4w + 3c + 2s``
+* Height: ``H = b + 2h + c + n``
+
+The side margins carry the west-edge port routes down to the band, and the
+north strip holds the 16 ``scan_out`` flops and the TAP port buffers. With
+w = 180, h = 90, c = 10, s = 15, b = 35 and n = 5 um, the planned die is
+W = 720 + 30 + 30 = 780 um by H = 35 + 180 + 10 + 5 = 230 um. The exact
+outline is fixed at RTL freeze from the partition size and the band height
+that global routing needs.
+
+The band height is the figure most likely to move. Its cells need little
+area (19,000 instances, about 3,000 um2, on 27,300 um2 of band), but the
+widest cross-section, beside the crossbar, carries the key streams and
+lookups of four banks and the update bus, about 1,000 wires. A 35 um band
+has about 1,280 horizontal tracks on M4 and M6, of which these wires alone
+would take about 80%, so routing rather than area sets the band height.
+Over the south row, each north-row bank uses about a fifth of the M7 tracks
+across its neighbour's width (540 of 2,800).
+
+12. Power
+=========
+
+The top grid is a mesh on M8 and M9 fed from bumps on a 50 um pitch, VDD and
+VSS in a checkerboard, with M7 straps landing on the partitions' M6 grid
+pins. The partition grid uses M1 rails and straps on M2, M5 and M6, and the
+M5 straps over the macros reach the macros' M4 supply pins.
+
+The static IR drop must stay within 3% per rail at 1.25 times the heavier
+load. Static drop scales with the load, so at the load itself the limit is
+3% / 1.25 = 2.4%. The drops of the two levels add, and the budget is shared
+as 1.7% at the top (bump to partition pin) and 0.7% in the partition.
+
+The two loads compare as below, with 6 mW for a macro accessed in every
+cycle (an estimate that rests on the SRAM model).
+
+================================ ==================================== =========
+Load                             SRAM accesses                        SRAM power
+================================ ==================================== =========
+MBIST on all macros              32 macros, every cycle               192 mW
+Four streams and an injection    16 macros at one read in four        24 mW
+                                 cycles, plus one macro written
+================================ ==================================== =========
+
+MBIST is expected to be the heavier load. At 1.25 times its SRAM power the
+block draws about 240 mW, about 340 mA at 0.7 V before the logic, shared by
+about 30 VDD bumps over the die. In one partition the four macros put 24 mW
+on 16,320 um2, about 1.5 W/mm2. Both loads are analysed, the logic's share
+coming from the activity of the workload run, and the heavier is signed
+off.
+
+13. Budgets
+===========
+
+13.1 Ports
+----------
+
+The input and output delays of the top ports are listed below, with the time
+left inside the block after the 30 ps setup uncertainty.
+
+======================================== ================ ========== =============
+Interface                                Budget           Delay      Left inside
+======================================== ================ ========== =============
+Requester, response, completion (south)  40% of 1.0 ns    400 ps     570 ps
+Injection (west)                         55% of 1.0 ns    550 ps     420 ps
+AXI4-Lite (west)                         50% of 2.0 ns    1,000 ps   970 ps
+TAP (north)                              50% of 40 ns     20 ns      about 20 ns
+Scan (north), shift                      50% of 10 ns     5 ns       about 5 ns
+Scan (north), capture                    50% of 1.0 ns    500 ps     470 ps
+======================================== ================ ========== =============
+
+Budgets count from the mean clock arrival at the port registers. The
+injection stream has the larger budget because the security subsystem sits
+across the die, while the XTS engines abut the south edge.
+
+13.2 Latency
+------------
+
+The longest route between a bank and the crossbar runs from the port edge of
+``u_bank4`` (or ``u_bank7``) to the middle of the band. The middle of its
+port edge lies about 285 um west and 115 um north of the crossbar, and its
+farthest bit adds the rest of about 450 um. Buffered on M6 or M7 this takes
+about 150 ps. Edges 1 to 2 and 8 to 9 each cross it once. On 8 to 9, after
+the route and about 70 ps of clock-to-output and setup, about 0.75 ns is left
+of the cycle for the response mux, so no register is needed in the band and
+the twelfth cycle stays as margin.
+
+The SRAM read from edge 5 to edge 6 takes about 0.24 ns in the macro
+(derated) before the BIST compare tap, which leaves well over half the cycle
+(an estimate).
+
+13.3 Cells
+----------
+
+At each level, SLVT cells may be at most 28% of the instances, and hold
+buffers must take under 10% of the cell area. Every macro input has 50 ps
+of hold at every corner (typical model only), and up to five hold buffers on
+each of the 138 inputs of four macros take about 160 um2, about 4.5% of the
+partition's cell area (an estimate). The rest of the partition's hold
+repair must fit in the remaining 5%. At the top, the hold buffers on the scan
+wires between partitions, which are tight in shift at the fast corner, count
+against the top's own 10%.
+
+14. Sizing
+==========
+
+``SLOTS`` is planned at 32 and may be any of 24, 32, 40 and 48. The tag
+count, the number of macros per bank and all widths follow from it in
+``ktr_pkg``. The value is settled at first synthesis against the estimates
+of 22,000 instances per partition and 195,000 placed cells, and the records
+of that decision are kept with the runs. A value other than 32 redoes the
+partition floorplan of section 11.1 and the die outline of section 11.2
+before placement.
