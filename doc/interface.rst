@@ -11,7 +11,9 @@ keys for four AES-XTS engines. This document specifies every port and
 register that is visible at the block boundary and at the boundary of the
 key-bank partition (``ktr_bank``), with the outcome wherever two requests
 can meet on one address or resource. Sizes are given for the planned
-``SLOTS`` = 32 (256 tags, four macros per bank).
+``SLOTS`` = 32 (256 tags, M = 4 macros per bank). Every size follows
+``SLOTS`` as the formulas give, with M = ``SLOTS`` / 8 and k = M x b + m
+numbering macro m of bank b across the block.
 
 1. Conventions
 ==============
@@ -120,7 +122,7 @@ latency is the same for every bank and requester.
 
 A failed request returns exactly one beat with ``rspN_error``,
 ``rspN_last`` and the status code, ``rspN_key`` and ``rspN_gen`` zero and
-``rspN_cmd`` set. An unsupported tag (bits [15:8] not zero at 32 slots) is
+``rspN_cmd`` set. An unsupported tag (at or above 8 x ``SLOTS``) is
 answered by the top and never reaches a bank. Its error beat has the same
 latency as the first beat of a stream and occupies the response channel for
 that one cycle only. A lookup is checked in the bank in this order:
@@ -259,9 +261,11 @@ Offset  Name            Type Fields
 0x074   BIST_STATUS     RO   [0] busy, [1] done, [2] pass (all macros), [3] owner
                              (0 AXI4-Lite, 1 TAP), [4] slots invalidated,
                              [5] last start rejected
-0x078   BIST_FAIL       RO   Bit 4b+m: macro m of bank b failed
-0x080-  BIST_ADDR0-7    RO   BIST_ADDRb [8m+7:8m]: first failing address of macro m of
-0x09C                        bank b (zero if it passed)
+0x078-  BIST_FAIL0-1    RO   Bit k of the pair (bit 0 of BIST_FAIL0 first): macro k
+0x07C                        failed
+0x080-  BIST_ADDRn      RO   Byte k (byte 0 in [7:0] of BIST_ADDR0, four bytes a word):
+0x0BC                        first failing address of macro k, zero if it passed.
+                             At M = 4, BIST_ADDRb holds bank b.
 ======= =============== ==== ==========================================================
 
 An INVALIDATE waits while an injected key is being replaced, since one
@@ -290,9 +294,10 @@ Code   Name      Length Data register
 ====== ========= ====== ==============================================================
 0001   IDCODE    32     0x14B54001 (version 1, part 0x4B54, manufacturer field zero,
                         to be set at chip integration)
-1000   BIST      291    Capture: [0] busy, [1] done, [2] pass, [34:3] BIST_FAIL,
-                        [290:35] BIST_ADDR0 to BIST_ADDR7. Results read as zero until
-                        done. Update: [0] = 1 starts MBIST.
+1000   BIST      3+72M  Capture: [0] busy, [1] done, [2] pass, [8M+2:3] fail bits
+                        by k, then the first failing addresses by k, 8 bits each
+                        (291 bits at M = 4). Results read as zero until done.
+                        Update: [0] = 1 starts MBIST.
 1001   SCAN_MODE 2      Capture: [0] ``scan_mode``, [1] ``bist_mode``
 1111   BYPASS    1      Captures 0
 ====== ========= ====== ==============================================================
@@ -309,7 +314,7 @@ accepted start first quiesces the block: every ``reqN_ready`` falls,
 ``inj_ready`` falls once no frame is in progress, requests already accepted
 and pending replays are served, and a running replacement completes. When
 the lookup pipelines, wait queues, unwrap and replacement logic are empty,
-``bist_mode`` is set and March C- runs on all 32 macros at 1.0 GHz. At the
+``bist_mode`` is set and March C- runs on all 8M macros at 1.0 GHz. At the
 end every slot is invalid, its generation is advanced, BIST_STATUS bit 4 is
 set, ``bist_mode`` falls and the ports are released. Results hold until the
 next accepted start. Completions are accepted throughout.
@@ -417,13 +422,21 @@ The replacement sequence on ``upd`` is BEGIN, then the wait for
 ``upd_drained``, then 30 WRITEs with indexes 0 to 29 in any order, then
 COMMIT. INVALIDATE replaces COMMIT and is sent without writes. Each update
 is taken into a holding register when ``upd_ready`` is high. BEGIN acts at
-once. A WRITE leaves the holding register when its macro (index mod 4) is
+once. A WRITE leaves the holding register when its macro (index mod M) is
 not read by a stream in that cycle. COMMIT and INVALIDATE act when the
 holding register has written its last key and ``upd_drained`` is high.
-``upd_drained`` is low outside a replacement.
+``upd_drained`` is low outside a replacement. COMMIT and INVALIDATE act on
+the slot named by BEGIN. Because ``upd_ready`` is registered, the port takes
+at most one update every two cycles. A ``bist_start`` without ``bist_mode``
+or during a run is ignored, and ``bist_done`` rises 2,560 + ``SLOTS`` + 33
+cycles after the start at most.
 
-Round key ``w`` of slot ``s`` is stored in macro ``w mod 4`` at address
-``8s + w div 4``. COMMIT sets valid, the namespace ID and generation + 1,
-and clears replace pending. INVALIDATE clears valid and replace pending and
+An update and a lookup are "in one cycle" when the bank samples both at the
+same edge E. Both then act in the cycle from E to E+1, and the lookup sees
+the slot as it was before the update.
+
+Round key ``w`` of slot ``s`` is stored in macro ``w mod M`` at address
+``ceil(30/M) x s + w div M`` (``8s + w div 4`` at M = 4). COMMIT sets
+valid, the namespace ID and generation + 1, and clears replace pending. INVALIDATE clears valid and replace pending and
 advances the generation. The end of an MBIST run does the same as
 INVALIDATE on every slot.
