@@ -17,6 +17,8 @@ package ktr_pkg;
   localparam int MACRO_WORDS  = 256;
   localparam int QUEUE_DEPTH  = 8;
   localparam int STREAM_BEATS = 30;
+  localparam int MACRO_SEL_W  = (MACROS > 1) ? $clog2(MACROS) : 1;
+  localparam int INDEX_W      = $clog2(ROUND_KEYS);     // round-key index on the update port
 
   // Field widths
   localparam int TAG_W  = 16;
@@ -46,5 +48,21 @@ package ktr_pkg;
   localparam logic DIR_READ  = 1'b1;                    // data key in decryption order
 
   localparam logic [CNT_W-1:0] COUNT_MAX = '1;
+
+  // Top-level widths
+  localparam int BANK_W      = $clog2(BANKS);
+  localparam int PORT_W      = $clog2(PORTS);
+  localparam int BIST_FAIL_W = BANKS * MACROS;
+  localparam int BIST_ADDR_W = BANKS * MACROS * MACRO_AW;
+
+  // Key injection
+  localparam int INJ_BEATS       = 11;                  // header, then C0 to C9
+  localparam int WRAP_SEMIBLOCKS = 9;                   // unwrapped header and two keys
+
+  // Injection failure reasons
+  localparam logic [1:0] FAIL_INTEGRITY = 2'd0;
+  localparam logic [1:0] FAIL_TAG       = 2'd1;
+  localparam logic [1:0] FAIL_HEADER    = 2'd2;
+  localparam logic [1:0] FAIL_FRAMING   = 2'd3;
 
 endpackage
