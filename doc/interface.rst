@@ -137,8 +137,11 @@ that one cycle only. A lookup is checked in the bank in this order:
 A waiting lookup is replayed once the replacement ends (COMMIT or
 INVALIDATE). The replay is checked again by rule 2, so a lookup that waited
 for an INVALIDATE gets INVALID. A replay that finds a new replacement
-pending stays at the head of the queue. Replayed responses can return out
-of request order on one requester. The command ID identifies them.
+pending stays at the head of the queue, because a replay leaves the queue
+at the table check and not at the grant. A replay granted in the same
+cycle as a BEGIN of its slot is served and counted, as a lookup is, and the
+drain waits for it. Replayed responses can return out of request order on
+one requester. The command ID identifies them.
 
 3.2 Arbitration and ordering
 ----------------------------
@@ -155,7 +158,9 @@ One requester to two banks back to back         The second stream starts in the 
                                                 request order.
 A bank starts streams                           At most one stream per 30 cycles.
 A replay and a new lookup                       A pending replay is granted before any new
-                                                lookup on its bank or on its requester.
+                                                lookup on its bank or on its requester,
+                                                from the cycle in which the crossbar
+                                                samples ``rpl_valid``.
                                                 Between a replay and a new lookup of the
                                                 same slot on another requester the order is
                                                 free.
@@ -196,7 +201,9 @@ Beat Content
 2-11 Wrapped key C0 to C9 (RFC 3394, ten 64-bit semiblocks, C0 first)
 ==== ========================================================================
 
-The unwrapped plaintext is nine semiblocks. P1 must equal the header beat.
+The unwrapped plaintext is nine semiblocks. P1 must equal the header beat
+in all 64 bits, so non-zero bits [47:32] are rejected only through that
+comparison.
 P2 to P5 hold the 256-bit tweak key and P6 to P9 the 256-bit data key, each
 with key byte 0 first. The key-encryption key (KEK) is the 256-bit value in
 KEK0 to KEK7, latched when a frame's header beat is accepted.
