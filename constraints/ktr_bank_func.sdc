@@ -1,0 +1,18 @@
+# ============================================================================
+# ktr_bank_func.sdc : key-bank partition, functional mode
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+set clock_period 1000.0
+source $constraints/ktr_bank_clock.tcl
+
+# Static test inputs
+# Scan and MBIST are off in functional mode. The static test inputs have no
+# boundary register, so the case reaches the scan flops, clock gates and
+# collar muxes directly.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_mode]
+
+source $constraints/ktr_bank_ports.tcl

@@ -1,0 +1,21 @@
+# ============================================================================
+# ktr_top_shift.sdc : key-tag resolver top level, scan shift mode
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+set clock_period 10000.0
+set axi_clock    clk
+source $constraints/ktr_top_clocks.tcl
+
+# Static test inputs
+# Scan shift at 100 MHz: every flop takes its scan input, every clock
+# gate passes the clock and the test mux feeds the aclk domain from clk.
+# The BIST controller forces bist_mode low while scan_mode is high, so a
+# scanned mode flop never switches the collars, and the case on the buffer
+# output holds the value that the logic sees.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_pins u_bist_mode_buf/Y]
+
+source $constraints/ktr_top_common.tcl
