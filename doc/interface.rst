@@ -215,7 +215,10 @@ A frame is rejected and the slot left untouched in these cases: the header
 tag is unsupported, the integrity value after unwrap is not A6A6A6A6A6A6A6A6,
 P1 differs from the header, or ``inj_last`` is not on beat 11 (then the frame
 ends at the beat with ``inj_last`` or after beat 11, whichever comes first).
-A rejected frame increments INJ_FAIL and sets INJ_STATUS.
+A rejected frame increments INJ_FAIL and sets INJ_STATUS. Where several
+faults apply, INJ_STATUS names the first of framing, unsupported tag,
+integrity and header mismatch. An INVALIDATE and an unwrapped key that wait
+for the replacement logic in the same cycle are taken INVALIDATE first.
 
 A good frame replaces the key of its tag. The slot's waiting lookups are
 queued, its in-flight commands drain, the 30 round keys are written, and
@@ -432,7 +435,8 @@ is taken into a holding register when ``upd_ready`` is high. BEGIN acts at
 once. A WRITE leaves the holding register when its macro (index mod M) is
 not read by a stream in that cycle. COMMIT and INVALIDATE act when the
 holding register has written its last key and ``upd_drained`` is high.
-``upd_drained`` is low outside a replacement. COMMIT and INVALIDATE act on
+``upd_drained`` is low outside a replacement, and reflects a BEGIN
+sampled at E from edge E+3 on. COMMIT and INVALIDATE act on
 the slot named by BEGIN. Because ``upd_ready`` is registered, the port takes
 at most one update every two cycles. A ``bist_start`` without ``bist_mode``
 or during a run is ignored, and ``bist_done`` rises 2,560 + ``SLOTS`` + 33
