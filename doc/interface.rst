@@ -110,7 +110,8 @@ streaming; the block holds it until the response channel is free.
 
 A served request returns 30 beats on ``rspN`` in 30 consecutive cycles with
 ``rspN_error`` low, ``rspN_status`` 0 and ``rspN_last`` high on beat 30 only.
-Beats 1 to 15 are the tweak key's round keys 0 to 14. Beats 16 to 30 are the
+Responses to one requester leave in the order in which its requests were
+accepted, except for replays. Beats 1 to 15 are the tweak key's round keys 0 to 14. Beats 16 to 30 are the
 data key's round keys 0 to 14 for a write (``reqN_dir`` = 0). For a read
 they are the round keys of the equivalent inverse cipher: round key 14,
 then InvMixColumns of round keys 13 down to 1, then round key 0.
@@ -156,7 +157,8 @@ Two requesters to one bank                      Round-robin per bank. The other 
 One requester to two banks back to back         The second stream starts in the cycle after
                                                 the first one's beat 30. Responses follow
                                                 request order.
-A bank starts streams                           At most one stream per 30 cycles.
+A bank takes lookups                            At most one lookup or replay per 30
+                                                cycles, whatever its outcome.
 A replay and a new lookup                       A pending replay is granted before any new
                                                 lookup on its bank or on its requester,
                                                 from the cycle in which the crossbar
@@ -250,9 +252,10 @@ Offset  Name            Type Fields
                              [3] MBIST busy, [4] ``bist_mode``
 0x010-  KEK0-KEK7       WO   KEK, KEK0 holds key bytes 0 to 3 (byte 0 in [31:24]).
 0x02C                        Reads return zero.
-0x030   INJ_STATUS      RO   [0] result present, [1] last frame good, [3:2] last reason
-                             (0 integrity, 1 unsupported tag, 2 header mismatch,
-                             3 framing), [31:16] last tag
+0x030   INJ_STATUS      RO   [0] result present, [1] last frame good, [3:2] reason of a
+                             rejected frame (0 integrity, 1 unsupported tag,
+                             2 header mismatch, 3 framing), zero after a good frame,
+                             [31:16] last tag
 0x034   INJ_GOOD        RO   Frames committed (wraps at 2^32)
 0x038   INJ_FAIL        RO   Frames rejected
 0x040   SLOT_SEL        RW   [15:0] tag. A write takes a snapshot of the slot.
@@ -273,9 +276,10 @@ Offset  Name            Type Fields
                              [5] last start rejected
 0x078-  BIST_FAIL0-1    RO   Bit k of the pair (bit 0 of BIST_FAIL0 first): macro k
 0x07C                        failed
-0x080-  BIST_ADDRn      RO   Byte k (byte 0 in [7:0] of BIST_ADDR0, four bytes a word):
+0x080-  BIST_ADDR0-15   RO   Byte k (byte 0 in [7:0] of BIST_ADDR0, four bytes a word):
 0x0BC                        first failing address of macro k, zero if it passed.
-                             At M = 4, BIST_ADDRb holds bank b.
+                             At M = 4, BIST_ADDRb holds bank b. Bits and bytes
+                             beyond the 8M macros read zero.
 ======= =============== ==== ==========================================================
 
 An INVALIDATE waits while an injected key is being replaced, since one
