@@ -5,7 +5,7 @@
 package ktr_pkg;
 
   // Sizing
-  localparam int SLOTS        = 32;                     // slots per bank (24, 32, 40 or 48)
+  localparam int SLOTS        = 48;                     // slots per bank (24, 32, 40 or 48)
   localparam int BANKS        = 8;
   localparam int PORTS        = 4;
   localparam int MACROS       = SLOTS / 8;              // fakeram_256x128 per bank
