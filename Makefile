@@ -1,0 +1,308 @@
+# ============================================================================
+# Makefile : Lericia-KTR implementation flow
+# ============================================================================
+
+THREADS      ?= 8
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR    = $(PLATFORM_DIR)/lef
+VTS        = RVT LVT SLVT
+
+# Standard-cell Liberty of one corner (SS, TT or FF) in every flavour.
+cell_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+CELL_LEFS  = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF   = $(LEF_DIR)/fakeram_256x128.lef
+SRAM_LIB   = $(LIB_DIR)/fakeram_256x128.lib
+
+# The weakest cells crowd M1 pins, so the layout bars them as the kit's
+# own flow does.
+DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's input files and settings, and is
+# rewritten only when that changes, so a stage reruns on new content and
+# never on a new date alone. $(1) files, $(2) settings.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# RTL and constraints
+# ----------------------------------------------------------------------------
+
+PKG_RTL    ?= rtl/common/ktr_pkg.sv
+COMMON_RTL = $(PKG_RTL) $(filter-out rtl/common/ktr_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+BANK_ONLY  = $(sort $(wildcard rtl/bank/*.sv))
+BANK_RTL   = $(COMMON_RTL) $(BANK_ONLY)
+TOP_RTL    = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(BANK_ONLY)
+
+BANK_SDC   ?= constraints/ktr_bank_func.sdc
+TOP_SDC    ?= constraints/ktr_top_func.sdc
+
+# The port budgets count from the mean clock arrival through sign-off's own
+# SDC helper, which synthesis may read from this folder.
+SDC_HELPER ?= /opt/signoff
+
+# ============================================================================
+# Key-bank partition
+# ============================================================================
+
+BANK_DIR   = $(BUILD)/ktr_bank
+BANK_SDC_FILES = $(filter-out $(BANK_SDC),$(wildcard $(dir $(BANK_SDC))ktr_bank_*.tcl))
+BANK_FLOW  = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/ktr_bank/setup.tcl
+
+bank_env   = PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$(SRAM_LEF)' MACRO_LIBS='$(SRAM_LIB)' DONT_USE='$(DONT_USE)' \
+  STAGE_DIR=$(BANK_DIR)/place SDC=$(BANK_SDC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BANK_DIR)/synth/inputs.key: FORCE $(BANK_RTL) $(BANK_SDC)
+	$(call stamp,$(BANK_RTL) $(BANK_SDC) $(BANK_SDC_FILES) tools/synth.tcl,$(call cell_libs,SS) $(SRAM_LIB) $(DONT_USE))
+
+$(BANK_DIR)/synth/ktr_bank.v: $(BANK_DIR)/synth/inputs.key
+	@mkdir -p $(@D)/reports
+	@echo "ktr_bank synthesis"
+	@TOP=ktr_bank RTL='$(BANK_RTL)' SDC=$(BANK_SDC) SDC_DIR=$(SDC_HELPER) BLACK_BOXES= \
+	  CELL_LIBS='$(call cell_libs,SS)' MACRO_LIBS='$(SRAM_LIB)' \
+	  NETLIST=$@ STAGES=$(@D)/stages REPORTS=$(@D)/reports \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+synth-bank: $(BANK_DIR)/synth/ktr_bank.v
+
+# ----------------------------------------------------------------------------
+# Placement stages
+# ----------------------------------------------------------------------------
+
+# $(1) stage, $(2) script, $(3) input files beside the flow scripts.
+define bank_stage
+$(BANK_DIR)/place/$(1).key: FORCE $(3)
+	$$(call stamp,$(3) $(2) $(BANK_FLOW),$(CELL_LEFS) $(call cell_libs,SS) $(SRAM_LEF) $(SRAM_LIB) $(DONT_USE))
+
+$(BANK_DIR)/place/$(1).odb: $(BANK_DIR)/place/$(1).key
+	@mkdir -p $$(@D)
+	@echo "ktr_bank $(1)"
+	@$(bank_env) NETLIST=$(BANK_DIR)/synth/ktr_bank.v CELL_LIBS='$(call cell_libs,SS)' \
+	  $$(call LAYOUT,$(2),$(BANK_DIR)/place/$(1).log) > /dev/null \
+	  || { tail -25 $(BANK_DIR)/place/$(1).log; exit 1; }
+	@grep -h '^$(1):' $(BANK_DIR)/place/$(1).log || true
+endef
+
+$(eval $(call bank_stage,floorplan,flow/ktr_bank/floorplan.tcl,$(BANK_DIR)/synth/ktr_bank.v $(BANK_SDC)))
+$(eval $(call bank_stage,pdn,flow/ktr_bank/pdn.tcl,$(BANK_DIR)/place/floorplan.odb))
+$(eval $(call bank_stage,scan,flow/ktr_bank/scan.tcl,$(BANK_DIR)/place/pdn.odb))
+$(eval $(call bank_stage,global,flow/ktr_bank/place.tcl,$(BANK_DIR)/place/scan.odb $(BANK_SDC)))
+$(eval $(call bank_stage,detail,flow/ktr_bank/detail.tcl,$(BANK_DIR)/place/global.odb $(BANK_SDC)))
+
+$(BANK_DIR)/place/ktr_bank.def: $(BANK_DIR)/place/detail.odb
+	@test -f $@
+
+$(BANK_DIR)/place/scan_chains.txt: $(BANK_DIR)/place/global.odb
+	@test -f $@
+
+place-bank: $(BANK_DIR)/place/ktr_bank.def
+
+# The clock tree is the next stage, outside the placed hand-off.
+$(eval $(call bank_stage,cts,flow/ktr_bank/cts.tcl,$(BANK_DIR)/place/detail.odb $(BANK_SDC)))
+
+cts-bank: $(BANK_DIR)/place/cts.odb
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The models are written from the view constraints, which leave out
+# set_driving_cell, since that would add the port driver to every arc.
+BANK_VIEW_SDC ?= constraints/ktr_bank_func_view.sdc
+
+# $(1) corner in lower case, $(2) the kit's corner name.
+define bank_view
+$(BANK_DIR)/views/$(1).key: FORCE $(BANK_DIR)/place/detail.odb $(BANK_VIEW_SDC)
+	$$(call stamp,$(BANK_DIR)/place/detail.odb $(BANK_VIEW_SDC) $(BANK_SDC) $(BANK_SDC_FILES) flow/ktr_bank/views.tcl flow/lib/design.tcl,$(call cell_libs,$(2)))
+
+$(BANK_DIR)/views/ktr_bank_$(1).lib: $(BANK_DIR)/views/$(1).key
+	@echo "ktr_bank view $(1)"
+	@$(bank_env) CELL_LIBS='$(call cell_libs,$(2))' CORNER=$(1) VIEW_DIR=$(BANK_DIR)/views \
+	  SDC=$(BANK_VIEW_SDC) \
+	  $$(call LAYOUT,flow/ktr_bank/views.tcl,$(BANK_DIR)/views/$(1).log) > /dev/null \
+	  || { tail -25 $(BANK_DIR)/views/$(1).log; exit 1; }
+endef
+
+$(eval $(call bank_view,ss,SS))
+$(eval $(call bank_view,tt,TT))
+$(eval $(call bank_view,ff,FF))
+
+$(BANK_DIR)/views/ktr_bank.lef: $(BANK_DIR)/views/ktr_bank_ss.lib
+	@test -f $@
+
+BANK_VIEWS = $(BANK_DIR)/views/ktr_bank.lef $(foreach corner,ss tt ff,$(BANK_DIR)/views/ktr_bank_$(corner).lib)
+
+views-bank: $(BANK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The netlist of a stage, by default global placement as in CI, against the
+# RTL, with scan_en held low and the scan outputs left out.
+EQ_STAGE ?= global
+EQ_DIR    = $(BANK_DIR)/equivalence/$(EQ_STAGE)
+
+$(EQ_DIR)/job.yaml: $(BANK_DIR)/place/$(EQ_STAGE).odb $(EQUIV_SCRIPT)
+	@echo "ktr_bank equivalence job"
+	@THREADS=$(THREADS) $(EQUIV_JOB) $(EQ_DIR) ktr_bank $(BANK_DIR)/place/$(EQ_STAGE).v \
+	  $(BANK_DIR)/synth/stages '$(call cell_libs,SS) $(SRAM_LIB)' scan_out $(BANK_RTL)
+
+equiv-bank: $(EQ_DIR)/job.yaml
+	@echo "ktr_bank equivalence of the $(EQ_STAGE) netlist"
+	@$(call EQUIVALENCE,$(EQ_DIR)) > $(abspath $(EQ_DIR))/run.log 2>&1 \
+	  || { tail -5 $(EQ_DIR)/run.log; exit 1; }
+	@$(EQUIV_VERDICT) $(EQ_DIR)/run.log
+
+.PHONY: synth-bank place-bank cts-bank views-bank equiv-bank
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+TOP_DIR   = $(BUILD)/ktr_top
+TOP_FLOW  = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/ktr_top/setup.tcl
+TOP_SDC_FILES = $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))ktr_top_*.tcl))
+
+# The partitions enter as their abstract and slow-corner model.
+top_env = PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$(BANK_DIR)/views/ktr_bank.lef' MACRO_LIBS='$(BANK_DIR)/views/ktr_bank_ss.lib' \
+  DONT_USE='$(DONT_USE)' STAGE_DIR=$(TOP_DIR)/place SDC=$(TOP_SDC) \
+  BANK_CHAINS=$(BANK_DIR)/place/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# ktr_bank stays a black box, timed by the placed partition's model.
+$(TOP_DIR)/synth/inputs.key: FORCE $(TOP_RTL) $(TOP_SDC) $(BANK_DIR)/views/ktr_bank_ss.lib
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SDC_FILES) $(BANK_DIR)/views/ktr_bank_ss.lib tools/synth.tcl,$(call cell_libs,SS) $(DONT_USE))
+
+$(TOP_DIR)/synth/ktr_top.v: $(TOP_DIR)/synth/inputs.key
+	@mkdir -p $(@D)/reports
+	@echo "ktr_top synthesis"
+	@TOP=ktr_top RTL='$(TOP_RTL)' SDC=$(TOP_SDC) SDC_DIR=$(SDC_HELPER) \
+	  BLACK_BOXES=ktr_bank CELL_LIBS='$(call cell_libs,SS)' \
+	  MACRO_LIBS='$(BANK_DIR)/views/ktr_bank_ss.lib' \
+	  NETLIST=$@ STAGES=$(@D)/stages REPORTS=$(@D)/reports \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+synth-top: $(TOP_DIR)/synth/ktr_top.v
+
+# ----------------------------------------------------------------------------
+# Placement stages
+# ----------------------------------------------------------------------------
+
+define top_stage
+$(TOP_DIR)/place/$(1).key: FORCE $(3)
+	$$(call stamp,$(3) $(2) $(TOP_FLOW),$(CELL_LEFS) $(call cell_libs,SS) $(DONT_USE))
+
+$(TOP_DIR)/place/$(1).odb: $(TOP_DIR)/place/$(1).key
+	@mkdir -p $$(@D)
+	@echo "ktr_top $(1)"
+	@$(top_env) NETLIST=$(TOP_DIR)/synth/ktr_top.v CELL_LIBS='$(call cell_libs,SS)' \
+	  $$(call LAYOUT,$(2),$(TOP_DIR)/place/$(1).log) > /dev/null \
+	  || { tail -25 $(TOP_DIR)/place/$(1).log; exit 1; }
+	@grep -h '^$(1):' $(TOP_DIR)/place/$(1).log || true
+endef
+
+TOP_VIEWS = $(BANK_DIR)/views/ktr_bank.lef $(BANK_DIR)/views/ktr_bank_ss.lib
+
+$(eval $(call top_stage,floorplan,flow/ktr_top/floorplan.tcl,$(TOP_DIR)/synth/ktr_top.v $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call top_stage,pdn,flow/ktr_top/pdn.tcl,$(TOP_DIR)/place/floorplan.odb))
+$(eval $(call top_stage,scan,flow/ktr_top/scan.tcl,$(TOP_DIR)/place/pdn.odb))
+$(eval $(call top_stage,global,flow/ktr_top/place.tcl,$(TOP_DIR)/place/scan.odb $(TOP_SDC) $(BANK_DIR)/place/scan_chains.txt))
+$(eval $(call top_stage,detail,flow/ktr_top/detail.tcl,$(TOP_DIR)/place/global.odb $(TOP_SDC)))
+
+$(TOP_DIR)/place/ktr_top.def: $(TOP_DIR)/place/detail.odb
+	@test -f $@
+
+place-top: $(TOP_DIR)/place/ktr_top.def
+
+.PHONY: synth-top place-top
+
+all: place-bank views-bank place-top
+
+.PHONY: all
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Through global placement of the partition, which stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply, then equivalence of that netlist with the RTL.
+ci-flow: $(BANK_DIR)/place/global.odb
+	@$(MAKE) --no-print-directory equiv-bank EQ_STAGE=global
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+IMAGES = doc/images
+
+# $(1) level.
+define picture
+$(IMAGES)/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/picture.tcl
+	@mkdir -p $$(@D)
+	@echo "$(1) picture"
+	@QT_QPA_PLATFORM=offscreen CELL_LEFS='$(CELL_LEFS)' \
+	  MACRO_LEFS='$(SRAM_LEF) $(if $(filter ktr_top,$(1)),$(BANK_DIR)/views/ktr_bank.lef)' \
+	  DEF=$$< PNG=$$@ openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+$(eval $(call picture,ktr_bank))
+$(eval $(call picture,ktr_top))
+
+pictures: $(IMAGES)/ktr_bank_placed.png $(IMAGES)/ktr_top_placed.png
+
+# ============================================================================
+# Testbench and layout checks
+# ============================================================================
+
+include tb/bench.mk tools/sim.mk scripts/check_floorplan.mk
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(BANK_DIR) $(TOP_DIR)
+
+.PHONY: ci-flow pictures clean

@@ -1,0 +1,53 @@
+# ============================================================================
+# place.tcl : ktr_bank global placement and scan stitching
+# ============================================================================
+
+source flow/ktr_bank/setup.tcl
+open_stage scan
+check_endpoints
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Each input is one small load on the top's wire. Each output gets a strong
+# buffer, kept from being sized down, because at the top it drives up to
+# 450 um of wire, far above the 10 fF of the constraints. The scan outputs
+# are still tied off here and get their lockup latches below.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
+foreach port [get_ports -filter "direction == output && name !~ scan_out*"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    set_dont_touch [get_cells -of_objects $pin]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains follow a serpentine through eight bands of the core's height,
+# so each of the sixteen covers about half a band.
+set core [[ord::get_db_block] getCoreArea]
+set band [expr {double([$core dy]) / [[ord::get_db_block] getDbUnitsPerMicron] / 8}]
+stitch_scan_chains 16 $band clk [stage_file scan_chains txt]
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+check_macros
+check_supplies 1
+report_stage global
+
+save_stage global
+write_verilog [stage_file global v]

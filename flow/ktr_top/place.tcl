@@ -1,0 +1,155 @@
+# ============================================================================
+# place.tcl : ktr_top global placement
+# ============================================================================
+
+source flow/ktr_top/setup.tcl
+open_stage scan
+check_endpoints
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Port buffers
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density 0.50 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Block chain n runs from scan_in[n] through a top segment, a lockup latch,
+# chain n of u_bank0 to u_bank7, and one top flop near the north edge that
+# drives scan_out[n]. The segments are sized so that the sixteen block
+# chains are equal within one flop.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+set channel [open $::env(BANK_CHAINS)]
+set bank_lengths [string trim [read $channel]]
+close $channel
+set partitions [block_macros]
+set chains [llength $bank_lengths]
+
+# Flops behind the test clock mux belong to the AXI4-Lite tree, and a
+# lockup latch separates them from the core tree's flops in a chain.
+set core_clock [$block findNet clk]
+set axi_clock  [[[$block findInst u_aclk_mux.u_mux] findITerm Y] getNet]
+
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match u_aclk_mux.* [$driver getName]]} {
+      return $net
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+}
+
+set axi_flops  {}
+set core_flops {}
+foreach flop [scan_flops] {
+  if {[clock_root $flop] eq $axi_clock} {
+    lappend axi_flops $flop
+  } else {
+    lappend core_flops $flop
+  }
+}
+set band [expr {double([[$block getCoreArea] dy]) / [$block getDbUnitsPerMicron] / 16}]
+set ordered [concat [serpentine $axi_flops $band] [serpentine $core_flops $band]]
+
+set weights {}
+set total [llength $ordered]
+foreach length $bank_lengths {
+  set weight [expr {[llength $partitions] * $length + 1}]
+  lappend weights $weight
+  incr total $weight
+}
+
+# The chain-end flops hold a tied-off D, so that they start no functional
+# path from the last partition.
+set scan_enable [$block findNet scan_en]
+set tail_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_tail_tie]
+set low [odb::dbNet_create $block scan_tail_low]
+[$tie findITerm L] connect $low
+set first [$block findInst [[lindex $partitions 0] getName]]
+set last  [$block findInst [[lindex $partitions end] getName]]
+set next 0
+set lengths {}
+for {set n 0} {$n < $chains} {incr n} {
+  set length [expr {$total / $chains + ($n < $total % $chains)}]
+  lappend lengths $length
+  set segment [expr {$length - [lindex $weights $n]}]
+  set members [lrange $ordered $next [expr {$next + $segment - 1}]]
+  incr next $segment
+
+  # Top segment
+  set net [[$block findBTerm "scan_in\[$n\]"] getNet]
+  set entry [$first findITerm "scan_in\[$n\]"]
+  $entry disconnect
+  set domain {}
+  foreach flop $members {
+    set root [clock_root $flop]
+    if {$domain ne "" && $root ne $domain} {
+      set link [odb::dbNet_create $block scan_link_axi_$n]
+      set latch [lockup_latch scan_lockup_axi_$n $domain $net $link]
+      place_near $latch [$flop getBBox]
+      set net $link
+    }
+    set net [link_chain [list $flop] $net]
+    set domain $root
+  }
+  set link [odb::dbNet_create $block scan_link_$n]
+  set latch [lockup_latch scan_lockup_top_$n $domain $net $link]
+  place_near $latch [$entry getBBox]
+  $entry connect $link
+
+  # Chain end
+  set exit [$last findITerm "scan_out\[$n\]"]
+  set tail_input [$exit getNet]
+  if {$tail_input eq "NULL"} {
+    set tail_input [odb::dbNet_create $block scan_exit_$n]
+    $exit connect $tail_input
+  }
+  set port [$block findBTerm "scan_out\[$n\]"]
+  remove_drivers [$port getNet]
+  set tail [odb::dbInst_create $block $tail_master scan_tail_$n]
+  [$tail findITerm CLK] connect $core_clock
+  [$tail findITerm SE] connect $scan_enable
+  [$tail findITerm SI] connect $tail_input
+  [$tail findITerm D] connect $low
+  [$tail findITerm QN] connect [$port getNet]
+  place_near $tail [[lindex [$port getBPins] 0] getBBox]
+}
+place_near $tie [[lindex [[$block findBTerm "scan_out\[0\]"] getBPins] 0] getBBox]
+global_connect
+utl::info FLW 54 "block chains of [tcl::mathfunc::min {*}$lengths] to\
+  [tcl::mathfunc::max {*}$lengths] flops, [llength $axi_flops] of the top's on the AXI4-Lite tree"
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+check_macros
+check_supplies 1
+report_stage global
+
+save_stage global
+write_verilog [stage_file global v]
