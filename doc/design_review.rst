@@ -44,10 +44,11 @@ No. Failing case                                   Severity Fix                 
     latch of ``u_bank7``, which opens 5.0 ns into           flop near the north edge, counted in the top timing at sign-off. Scan shift simulation
     the shift cycle, so every ``scan_out`` missed           segment.                                     through all 16 chains (first full pass to
     its 5.0 ns output delay by 0.09 to 0.19 ns.                                                          GDS).
-6   A repeater register between the north row and  medium   No register between a bank and the band. The test=workload, figure ``first_key_cycles``
-    the crossbar was crossed by the lookup and              450 um route takes about 150 ps, and the     at most 12. Flat timing of the paths from
-    again by the key, which made the uniform                twelfth cycle is margin.                     ``u_bank4`` to the band (first full pass to
-    latency 13 cycles.                                                                                   GDS).
+6   A repeater register between the north row and  medium   No register between a bank and the band. At  test=workload, figure ``first_key_cycles``
+    the crossbar was crossed by the lookup and              the built size the route from ``u_bank4`` is at most 12. Placed timing of the paths from
+    again by the key, which made the uniform                about 570 um and takes about 370 ps at       ``u_bank4`` to the band (ktr_top Band Height
+    latency 13 cycles.                                      placement, and the twelfth cycle is margin.  and Placed Timing). Flat timing at sign-off
+                                                                                                         (first full pass to GDS).
 7   Each round key has a fixed single-port macro.  medium   Reads win. A write waits with ``upd_ready``  test=inject, an injection into one slot
     A write of slot 9 during a stream of slot 5             low, and COMMIT acts only after the last     during encryption-order and decryption-order
     collided in every cycle, and the plan assumed           write has reached its macro.                 streams of another slot of the bank. Bank
@@ -65,10 +66,13 @@ No. Failing case                                   Severity Fix                 
     the size check allows 1.5 times that, so a              count by half. The size is held by the       check of the CI flow.
     bank of 60,000 cells passes and does not fit            sizing step against the estimates and by the
     its floorplan.                                          utilization and outline targets.
-11  At 24 slots a 2:1 core at 56% is about 165 x   medium   The floorplan script derives the arrangement Floorplan check of the CI flow.
-    83 um, shorter than a macro, and the                    from the macros it finds and fails when they
-    back-to-back pairs exist only for four macros.          do not fit. A change of ``SLOTS`` redoes the
-                                                            floorplan.
+11  At 24 slots a 2:1 core at 56% is about 165 x   medium   Met at six macros in three columns. The      Floorplan check of the CI flow, passing at
+    83 um, shorter than a macro, and the                    floorplan script derives the columns from    six macros and 57.6% (ktr_bank Placement at
+    back-to-back pairs exist only for four macros.          the macros it finds and fails on an odd      48 Slots). At 32 slots ``make ci-flow``
+                                                            count or a core shorter than a macro. At 32  stops at the floorplan (First Synthesis of
+                                                            slots the core was 83.4 um tall, so          ktr_bank and the Choice of SLOTS).
+                                                            ``SLOTS`` is 48, with a 201.91 x 100.98 um
+                                                            core.
 === ============================================== ======== ============================================ ============================================
 
 2. Second reading of the plan
@@ -96,11 +100,12 @@ No. Failing case                                   Severity Fix                 
     The tag bits clear one edge before the request          flops, so assertion reaches every register   ``axi_aresetn`` alone in each cycle of an
     bit, and the core invalidates tag 0.                    on an edge. The minimum lengths include      INVALIDATE, no other slot changes.
                                                             them.
-4   The tag range was checked only on lookups.     high     Fixed in the specification and RTL. All 16   test=inject, frames for tags 256 and 0xFFFF
-    With 32 slots a good frame for tag 256                  tag bits are checked on every path.          rejected with tag 0 unchanged.
-    truncated to slot 0 of bank 0, and tag 0 got            Unsupported frames and INVALIDATEs are       test=complete, ERR_CPL_TAG. test=axi,
-    the new key with good status. A completion of           rejected before BEGIN, and unsupported       INVALIDATE and SLOT_SEL of tag 256.
-    tag 256 released a pin of tag 0.                        completions are dropped and counted.
+4   The tag range was checked only on lookups.     high     Fixed in the specification and RTL. All 16   test=inject, frames for tag 384 and for
+    With 32 slots a good frame for tag 256                  tag bits are checked on every path.          unsupported tags whose low bits name a live
+    truncated to slot 0 of bank 0, and tag 0 got            Unsupported frames and INVALIDATEs are       slot, rejected with those slots unchanged.
+    the new key with good status. A completion of           rejected before BEGIN, and unsupported       test=complete, ERR_CPL_TAG. test=replace and
+    tag 256 released a pin of tag 0.                        completions are dropped and counted.         test=axi, INVALIDATE and SLOT_SEL of
+                                                                                                         unsupported tags.
 5   The flop behind ``bist_mode`` is scanned, so a medium   Fixed in the specification and RTL.          signoff --early in CI, ``capture`` timing at
     capture pattern could switch the collars while          ``bist_mode`` is forced to 0 while           sign-off. test=tap, SCAN_MODE reads
     the constraints held ``bist_mode`` constant,            ``scan_mode`` is high, ahead of the          ``bist_mode`` 0 with ``scan_mode`` high.

@@ -10,8 +10,10 @@ Lericia-KTR Integration Notes
 ========
 
 Lericia-KTR (``ktr_top``) is delivered as a hardened block in ASAP7, with
-its eight key-bank partitions (``ktr_bank``) already placed inside it. The
-die is about 780 x 230 um, and the block uses every metal layer up to M9, so
+its eight key-bank partitions (``ktr_bank``) already placed inside it. It
+is built with 48 slots a bank (384 tags) and holds 48 SRAM macros, six in
+each partition. The die is 847.96 x 281.88 um (0.239 mm2), the outline
+proposed for RTL freeze, and the block uses every metal layer up to M9, so
 chip routing must pass around it. Ports and registers are specified in the
 interface specification.
 
@@ -66,20 +68,22 @@ accepted within 6 cycles, and no port accepts a transfer before.
 4. Ports
 ========
 
-The port groups, their edges and their input and output delay budgets are
-listed below. Budgets count from the mean clock arrival at the port
+The port groups, their place on the die edge and their input and output
+delay budgets are listed below. Positions are measured from the die's
+south-west corner. Budgets count from the mean clock arrival at the port
 registers.
 
-====================================== ====== ==========================
-Group                                  Edge   Budget
-====================================== ====== ==========================
-Requester, response, completion (x4)   south  40% of 1.0 ns
-``clk``, ``rst_n``                     south  not budgeted
-Injection stream                       west   55% of 1.0 ns
-AXI4-Lite, ``aclk``                    west   50% of 2.0 ns
-TAP                                    north  50% of 40 ns
-Scan                                   north  50% of the mode's period
-====================================== ====== ==========================
+==================================== ====== ============================= ==========================
+Group                                Edge   Position                      Budget
+==================================== ====== ============================= ==========================
+Requester, response, completion N    south  quarter N, from the west      40% of 1.0 ns
+``clk``, ``rst_n``                   south  within 5 um of x = 424 um     not budgeted
+Injection stream                     west   y = 1 to 63 um, beside the    55% of 1.0 ns
+                                            band of top logic
+AXI4-Lite, ``aclk``                  west   y = 1 to 63 um                50% of 2.0 ns
+TAP                                  north  x = 419 to 429 um             50% of 40 ns
+Scan                                 north  x = 419 to 429 um             50% of the mode's period
+==================================== ====== ============================= ==========================
 
 The requester side assumes AES-XTS engines that abut the south edge. The
 block is signed off with a ``BUFx2_ASAP7_75t_R`` driving every input and a
@@ -92,7 +96,8 @@ need the budgets timed again. ``axi_aresetn`` carries an input delay on
 ======
 
 The block has a full IEEE 1149.1 TAP of its own with a 4-bit instruction
-register (IDCODE, BYPASS, BIST and SCAN_MODE). The chip decides whether it
+register (IDCODE, BYPASS, BIST and SCAN_MODE). The BIST data register is
+435 bits long (3 + 72 x 6). The chip decides whether it
 has pins of its own or is linked behind the chip's TAP. ``tdo`` is driven
 from a rising-edge register of ``tck`` so that it meets a 50% budget. The
 falling-edge retiming that IEEE 1149.1 asks of a device pin, and the output
@@ -108,15 +113,15 @@ top and leaves the partitions as they are.
 ========
 
 The block's grid is a VDD and VSS mesh on M8 and M9, fed from bumps on a
-50 um pitch in a checkerboard, about 30 of each over the die. The chip's bump
+50 um pitch in a checkerboard, about 40 of each over the die. The chip's bump
 map must place bumps over the block on that pitch. The block's static IR drop
 budget is 2.4% at its heavier load (1.7% from the bumps to the partition pins
 and 0.7% inside a partition), which meets 3% at 1.25 times that load. Drop in
 the package and in the chip's supply ahead of the bumps is not included.
 
-The heavier load is MBIST on all 32 macros at once, about 192 mW in the
+The heavier load is MBIST on all 48 macros at once, about 288 mW in the
 SRAMs (an estimate, at 6 mW a macro). Normal traffic with four streams and an
-injection draws about 24 mW in the SRAMs, plus the logic.
+injection draws about 30 mW in the SRAMs, plus the logic.
 
 7. Test modes
 =============
@@ -133,13 +138,14 @@ Mode        Clocks                                       ``scan_mode`` ``scan_en
 ``mbist``   as in ``func``                               0             0
 =========== ============================================ ============= ===========
 
-The block has 16 scan chains of about 2,000 flops each (an estimate until
-first synthesis), from ``scan_in[N]`` to ``scan_out[N]``, all on the north
-edge. Each passes a top segment and one chain of every partition, and the
-chains are equal in length within one flop. MBIST is started through the
-TAP's BIST instruction or through BIST_CTRL, needs ``scan_mode`` low, and
-takes about 2.6 us at 1.0 GHz after the block has quiesced. Per-macro
-results read through either path.
+The block has 16 scan chains of 2,841 or 2,842 flops each, as stitched at
+placement, from ``scan_in[N]`` to ``scan_out[N]``, all on the north edge.
+Each passes a top segment and one chain of every partition, and the chains
+are equal in length within one flop. A load at 100 MHz takes 28.4 us. MBIST
+is started through the TAP's BIST instruction or through BIST_CTRL, needs
+``scan_mode`` low, and tests the 48 macros in about 2.6 us at 1.0 GHz
+(2,641 cycles at most) after the block has quiesced. Per-macro results read
+through either path.
 
 8. Hand-off views
 =================

@@ -10,8 +10,8 @@ Lericia-KTR (``ktr_top``) resolves Key Per I/O key tags into AES-256 round
 keys for four AES-XTS engines. This document specifies every port and
 register that is visible at the block boundary and at the boundary of the
 key-bank partition (``ktr_bank``), with the outcome wherever two requests
-can meet on one address or resource. Sizes are given for the planned
-``SLOTS`` = 32 (256 tags, M = 4 macros per bank). Every size follows
+can meet on one address or resource. Sizes are given for the built
+``SLOTS`` = 48 (384 tags, M = 6 macros per bank). Every size follows
 ``SLOTS`` as the formulas give, with M = ``SLOTS`` / 8 and k = M x b + m
 numbering macro m of bank b across the block.
 
@@ -36,7 +36,7 @@ The response status codes are listed below.
 Code  Name          Meaning
 ===== ============= =====================================================
 0     OK            Stream of 30 round keys
-1     UNSUPPORTED   Tag at or above 8 x ``SLOTS`` (256)
+1     UNSUPPORTED   Tag at or above 8 x ``SLOTS`` (384)
 2     INVALID       Slot holds no key
 3     NSID          Namespace ID differs from the slot's
 4     COUNT         In-flight count of the slot is at 65535
@@ -246,8 +246,8 @@ The registers are listed below. RO registers ignore writes with OKAY.
 Offset  Name            Type Fields
 ======= =============== ==== ==========================================================
 0x000   ID              RO   0x4B545201
-0x004   CONFIG          RO   [15:0] tags (256), [23:16] slots per bank (32),
-                             [27:24] macros per bank (4)
+0x004   CONFIG          RO   [15:0] tags (384), [23:16] slots per bank (48),
+                             [27:24] macros per bank (6)
 0x008   STATUS          RO   [0] core in reset, [1] injection busy, [2] INVALIDATE busy,
                              [3] MBIST busy, [4] ``bist_mode``
 0x010-  KEK0-KEK7       WO   KEK, KEK0 holds key bytes 0 to 3 (byte 0 in [31:24]).
@@ -278,7 +278,8 @@ Offset  Name            Type Fields
 0x07C                        failed
 0x080-  BIST_ADDR0-15   RO   Byte k (byte 0 in [7:0] of BIST_ADDR0, four bytes a word):
 0x0BC                        first failing address of macro k, zero if it passed.
-                             At M = 4, BIST_ADDRb holds bank b. Bits and bytes
+                             At M = 6, bank b fills bytes 6b to 6b + 5, so
+                             BIST_ADDR0-11 are used. Bits and bytes
                              beyond the 8M macros read zero.
 ======= =============== ==== ==========================================================
 
@@ -288,7 +289,7 @@ until the next INVALIDATE write.
 
 The snapshot is taken after the SLOT_SEL write's response and is complete
 when SLOT_STATE bit 2 is set, at most 16 ``clk`` cycles later. A tag at or
-above 256 sets bit 3 and leaves the other fields zero.
+above 384 sets bit 3 and leaves the other fields zero.
 
 7. Test access port
 ===================
@@ -310,7 +311,7 @@ Code   Name      Length Data register
                         to be set at chip integration)
 1000   BIST      3+72M  Capture: [0] busy, [1] done, [2] pass, [8M+2:3] fail bits
                         by k, then the first failing addresses by k, 8 bits each
-                        (291 bits at M = 4). Results read as zero until done.
+                        (435 bits at M = 6). Results read as zero until done.
                         Update: [0] = 1 starts MBIST.
 1001   SCAN_MODE 2      Capture: [0] ``scan_mode``, [1] ``bist_mode``
 1111   BYPASS    1      Captures 0
@@ -380,7 +381,7 @@ Port                     Dir    Width        Description
 ``bist_mode``            in     1            Static, selects the collars' BIST side
 ``lkp_valid``            in     1            Lookup, at most one per 30 cycles
 ``lkp_ready``            out    1            Low in reset and with ``bist_mode``
-``lkp_slot``             in     SLOT_W (5)   Slot
+``lkp_slot``             in     SLOT_W (6)   Slot
 ``lkp_nsid``             in     32           Namespace ID
 ``lkp_dir``              in     1            Direction
 ``lkp_cmd``              in     12           Command ID
@@ -419,7 +420,7 @@ Port                     Dir    Width        Description
                                              stream, no update held or pending
 ``bist_start``           in     1            One-cycle pulse, only with ``bist_mode``
 ``bist_done``            out    1            Level, cleared by ``bist_start``
-``bist_fail``            out    MACROS (4)   Per-macro fail, valid with ``bist_done``
+``bist_fail``            out    MACROS (6)   Per-macro fail, valid with ``bist_done``
 ``bist_fail_addr``       out    8 x MACROS   First failing address per macro
 ======================== ====== ============ =================================================
 
@@ -451,7 +452,7 @@ same edge E. Both then act in the cycle from E to E+1, and the lookup sees
 the slot as it was before the update.
 
 Round key ``w`` of slot ``s`` is stored in macro ``w mod M`` at address
-``ceil(30/M) x s + w div M`` (``8s + w div 4`` at M = 4). COMMIT sets
+``ceil(30/M) x s + w div M`` (``5s + w div 6`` at M = 6). COMMIT sets
 valid, the namespace ID and generation + 1, and clears replace pending. INVALIDATE clears valid and replace pending and
 advances the generation. The end of an MBIST run does the same as
 INVALIDATE on every slot.

@@ -20,14 +20,14 @@ completed. The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 ``u_bank0`` to ``u_bank7``) under one top. Ports and registers are defined in
 the interface specification, which this document follows.
 
-The main figures at the planned size are listed below.
+The main figures at the built size (``SLOTS`` = 48) are listed below.
 
 =============================== =============================================
 Item                            Value
 =============================== =============================================
-Tags                            256 (8 banks x 32 slots)
+Tags                            384 (8 banks x 48 slots)
 Round keys per slot             30 (15 tweak key, then 15 data key)
-SRAM macros                     4 ``fakeram_256x128`` per bank, 32 in all
+SRAM macros                     6 ``fakeram_256x128`` per bank, 48 in all
 Requesters, completion ports    4 and 4
 Throughput                      4 round keys per cycle, requesters on
                                 different banks
@@ -35,16 +35,17 @@ First round key                 sampled by the requester 11 cycles after the
                                 request, without contention
 Core clock                      1.0 GHz (``clk``), AXI4-Lite 500 MHz
                                 (``aclk``), TAP 25 MHz (``tck``)
-Instances                       about 22,000 per partition, 19,000 in the
-                                top, 195,000 placed in all
-Die                             about 780 x 230 um
+Placed cells                    17,830 per partition, about 45,300 of the
+                                top's own, about 188,000 in all
+Die                             847.96 x 281.88 um (0.239 mm2), proposed
+                                for RTL freeze
 =============================== =============================================
 
 A tag selects bank ``tag mod 8`` and slot ``tag div 8``. A tag at or above
-``8 x SLOTS`` is unsupported, and the block checks all 16 bits of it on every
-path that carries a tag: lookups, completions, injected frames, INVALIDATE
-and slot readback. Lookups with an unsupported tag are answered by the top
-and never reach a bank.
+``8 x SLOTS`` (384) is unsupported, and the block checks all 16 bits of it on
+every path that carries a tag: lookups, completions, injected frames,
+INVALIDATE and slot readback. Lookups with an unsupported tag are answered
+by the top and never reach a bank.
 
 2. Units
 ========
@@ -242,12 +243,15 @@ switched, the block is quiesced in this order:
 The wait queues are therefore empty before the collars select the BIST
 engine, and no replay can read March data as round keys. Each bank's engine
 then runs March C- on its macros in parallel. At 10 operations a word and one
-operation per cycle, a 256-word macro takes 2,560 cycles, so the whole block
-is tested in about 2.6 us. At the end every slot is made invalid with its
-generation advanced, as by INVALIDATE, because March C- leaves every word at
-zero. ``bist_mode`` then falls and the ports are released. Per-macro pass or
-fail and the first failing address hold until the next accepted start.
-Completions are accepted throughout the run.
+operation per cycle, a 256-word macro takes 2,560 cycles, unused words
+included. With the sweep that invalidates the 48 slots and the handshakes,
+a bank reports done at most 2,641 cycles after its start, so the 48 macros
+of the block are tested in about 2.6 us once it has quiesced. At the end
+every slot is made invalid with its generation advanced, as by INVALIDATE,
+because March C- leaves every word at zero. ``bist_mode`` then falls and the
+ports are released. Per-macro pass or fail and the first failing address
+hold until the next accepted start. Completions are accepted throughout the
+run.
 
 6. Memories
 ===========
@@ -256,7 +260,9 @@ Each bank holds M = ``SLOTS``/8 macros of ``fakeram_256x128`` (256 words of
 128 bits, 16.72 x 84.0 um, all pins on one 84 um edge on M4). Round key
 ``w`` (0 to 29, tweak key first) of slot ``s`` is stored in macro ``w mod M``
 at address ``s x ceil(30/M) + w div M``, so a stream in encryption order
-reads the macros in turn. The layouts for the allowed sizes are listed below.
+reads the macros in turn. The block is built with M = 6, which puts round
+key ``w`` at address ``5s + w div 6`` and leaves words 240 to 255 of every
+macro unused. The layouts for the allowed sizes are listed below.
 
 ======= === ============== ============= ================
 SLOTS   M   Words per slot Words used    Macros in block
@@ -264,13 +270,13 @@ SLOTS   M   Words per slot Words used    Macros in block
 24      3   10             240 of 256    24
 32      4   8              256 of 256    32
 40      5   6              240 of 256    40
-48      6   5              240 of 256    48
+48      6   5              240 of 256    48 (built)
 ======= === ============== ============= ================
 
 Reads have priority over writes. A WRITE waits in the bank's holding
 register while a stream reads its macro, with ``upd_ready`` low, so an
 injection can be slowed but never stalls a stream. In decryption order the
-pattern is irregular (at M = 4, beats 14 and 16 both read macro 1), and the
+pattern is irregular (at M = 6, beats 15 and 19 both read macro 2), and the
 writer must test the macro in every cycle.
 
 The macro's Liberty exists for the typical corner only. Sign-off applies a
@@ -379,10 +385,11 @@ budget. The top segments are sized so that the 16 block chains are equal
 within one flop, and a lockup latch sits at every crossing between clock
 trees.
 
-With about one instance in six a flop, a partition chain holds about 230
-flops and a block chain about 2,000, so a load at 100 MHz takes about 20 us
-(an estimate until first synthesis). Scan nets must add at most 5% to the
-routed wire length at each level.
+The partition has 4,879 scan flops in chains of 304 or 305, and the top
+segments hold 401 to 408 flops, so a block chain holds 2,841 or 2,842 flops
+and a load at 100 MHz takes 28.4 us. These are the lengths stitched at
+placement. Scan nets must add at most 5% to the routed wire length at each
+level.
 
 The TAP and the reset synchronizers are kept out of the chains. The flop
 behind ``bist_mode`` in ``ktr_bist_ctrl`` is scanned, so its output is
@@ -406,47 +413,58 @@ readable through both.
 
 The partition is a 2:1 rectangle with its long edge horizontal, at a starting
 utilization of 56%, counted as standard cells plus macros over the core area.
-Its size follows from the two areas:
+The floorplan script sizes it from the synthesized netlist, with every flop
+counted in its scan form. At 48 slots the two areas are:
 
-* Macros: 4 x 16.72 x 84.0 = 5,618 um2.
-* Standard cells: 22,000 instances at an average of about 0.16 um2 give
-  3,520 um2. The average is an estimate for ASAP7 logic in which about one
-  instance in six is a scan flop (SDFHx1, 0.36 um2) and most of the rest are
-  two-input gates and buffers of 0.06 to 0.13 um2.
+* Macros: 6 x 16.72 x 84.0 = 8,427 um2.
+* Standard cells: 2,990 um2, from 15,515 cells at first synthesis.
 
-The core area is (5,618 + 3,520) / 0.56 = 16,320 um2. As a 2:1 rectangle this
-is about 180 x 90 um, which the floorplan script rounds to whole rows.
+The core area is (8,427 + 2,990) / 0.56 = 20,387 um2. As a 2:1 rectangle
+rounded up to whole rows and sites it is 201.91 x 100.98 um, and with a
+1.08 um margin on every side the partition is 204.07 x 103.14 um. Taps,
+port buffers, repair buffers and lockup latches bring it to 17,830 cells
+(3,242 um2) and 57.6% at detailed placement (ktr_bank Placement at
+48 Slots).
 
-The 84 um macros stand upright across nearly the full height. With about
-1 um of clearance at each end the core must be at least 86 um tall, which a
-2:1 core at 56% reaches only with at least 2,670 um2 of standard cells (about
-16,700 instances). At 24 slots the core would be about 166 x 83 um, shorter
-than a macro, so a change of ``SLOTS`` from 32 redoes the partition
-floorplan before placement. The script derives the arrangement from the
-macros it finds and fails when they do not fit.
+The SRAMs stand upright across the core, which must be at least 85.35 um
+tall for that: the 84.0 um macro, the 1.08 um halo below it and one row. At
+32 slots the RTL came to 2,171 um2 of cells, about half the estimate of
+22,000 instances, and the 2:1 core at 56% with four macros was
+166.8 x 83.4 um, too short for the SRAM. The back-to-back pairs also need an
+even macro count, which rules out 24 and 40 slots. At six macros the SRAMs
+alone give a 2:1 core 86.7 um tall, so the fit no longer depends on the size
+of the logic. The script derives the arrangement from the macros it finds
+and fails on an odd count or a core shorter than a macro.
 
-The four macros are placed as two back-to-back pairs with their pin edges
-facing two logic columns, from west to east:
+The six macros are placed in pairs whose pin edges face one of three logic
+columns. The outer two stand flush with the core edges and the inner four
+back to back, from west to east:
 
 ========== ============== ==========================================================
 Position   Orientation    Content
 ========== ============== ==========================================================
 M0         MY             Flush with the west edge, pins facing east
-Column A   Logic          Lookup port, slot table, read pipeline output
+Column A   Logic          Serves M0 and M1. Lookup, replay, key stream, release,
+                          status, clock, reset and test ports in front
 M1, M2     R0, MY         Back to back, pins facing west and east
-Column B   Logic          Slot writer, second half of the collars
-M3         R0             Flush with the east edge, pins facing west
+Column B   Logic          Serves M2 and M3. Slot update and MBIST ports in front
+M3, M4     R0, MY         Back to back, pins facing west and east
+Column C   Logic          Serves M4 and M5, no ports
+M5         R0             Flush with the east edge, pins facing west
 ========== ============== ==========================================================
 
-The macros take 66.9 um of the width, and the two columns share the
-remaining 113 um. Standard cells fill about 35% of the rows beside the
-macros at the start, and scan, lockup latches and hold buffers take rows
-from the same area. Signals cross the macros on M5 and M6.
+The macros take 100.32 um of the width, and each column is about 33.7 um
+wide between pin edges. The SRAMs stand against the north edge
+(y = 18.05 to 102.05 um), so about 16 um of rows run the full width along
+the port edge below them. Rows stop 2.16 um short of an SRAM side and
+1.08 um below it. At placement the standard cells fill about 27% of the
+core outside the SRAMs, and scan, lockup latches and hold buffers take rows
+from the same area. Column C holds few cells, because the ports face
+columns A and B. Signals cross the macros on M5 and M6.
 
-All ports are placed on M5 along the south edge in front of the two columns.
-The partition has about 540 signal ports, so on the 113 um of column front
-they stand about 0.2 um apart, one on every fourth or fifth M5 track
-(0.048 um pitch).
+All 560 ports are placed on M5 along the south edge, 328 in front of
+column A and 232 in front of column B. In front of column A they stand
+about 0.10 um apart, about one on every second M5 track (0.048 um pitch).
 
 11.2 Die
 --------
@@ -454,34 +472,53 @@ they stand about 0.2 um apart, one on every fourth or fifth M5 track
 The eight partitions stand in two rows of four, all R0 with their port edge
 to the south. ``u_bank0`` to ``u_bank3`` form the south row and abut the band
 of top logic along the south edge. ``u_bank4`` to ``u_bank7`` form the north
-row, one 10 um channel above. The band holds the crossbar in the middle, the
-injection, unwrap, key-expansion and AXI4-Lite logic at the west end, and the
-TAP and BIST controller near the middle. North-row signals drop to the band
-on M7 over the south row, because the partitions route M1 to M6 only. TAP
-and scan ports on the north edge reach the band through the vertical
-channels.
+row, one 10 um channel above. The band holds the crossbar near the middle,
+the injection, unwrap, key-expansion and AXI4-Lite logic west of it, and the
+TAP and BIST controller between them. North-row signals drop to the band on
+M7 over the south row, because the partitions route M1 to M6 only.
+Each north-row bank uses about 560 of the 3,190 M7 tracks across its
+neighbour's width. TAP and scan ports on the north edge reach the band
+through the channel between ``u_bank5`` and ``u_bank6``.
 
-The outline follows from the partition size ``w x h``, the channel width
-``c``, the side margins ``s``, the band height ``b`` and a north strip ``n``:
+The outline is derived from the partition size ``w x h``, the channels, the
+band height ``b`` and a north strip ``n``, with a margin ``m`` of 1.08 um on
+every side:
 
-* Width: ``W = 4w + 3c + 2s``
-* Height: ``H = b + 2h + c + n``
+* Width: ``W = 4w + 3c_v + 2m + a``
+* Height: ``H = 2m + rows(b + 2h + c + n)``
 
-The side margins carry the west-edge port routes down to the band, and the
-north strip holds the 16 ``scan_out`` flops and the TAP port buffers. With
-w = 180, h = 90, c = 10, s = 15, b = 35 and n = 5 um, the planned die is
-W = 720 + 30 + 30 = 780 um by H = 35 + 180 + 10 + 5 = 230 um. The exact
-outline is fixed at RTL freeze from the partition size and the band height
-that global routing needs.
+Partition origins step by 213.888 um, the largest multiple below
+``w`` + 10 um of the 0.192 um pitch on which the M5 and M7 tracks meet. The
+vertical channels ``c_v`` are therefore 9.82 um, and ``a`` = 0.07 um puts the
+first partition on that pitch. The channel ``c`` between the rows is
+10.00 um. The north strip of four rows (``n`` = 1.08 um) holds the 16
+chain-end flops of section 10.1, and ``rows()`` rounds up to whole 0.27 um
+rows. With w = 204.07, h = 103.14 and b = 62.10 um:
 
-The band height is the figure most likely to move. Its cells need little
-area (19,000 instances, about 3,000 um2, on 27,300 um2 of band), but the
-widest cross-section, beside the crossbar, carries the key streams and
-lookups of four banks and the update bus, about 1,000 wires. A 35 um band
-has about 1,280 horizontal tracks on M4 and M6, of which these wires alone
-would take about 80%, so routing rather than area sets the band height.
-Over the south row, each north-row bank uses about a fifth of the M7 tracks
-across its neighbour's width (540 of 2,800).
+* W = 816.26 + 29.47 + 2.16 + 0.07 = 847.96 um
+* H = 2.16 + rows(62.10 + 206.28 + 10.00 + 1.08) = 2.16 + 279.72 = 281.88 um
+
+The die is 847.96 x 281.88 um, or 0.239 mm2. This outline is proposed to
+join the locked targets at RTL freeze. The west-edge ports enter the band
+directly, so no side margin is needed.
+
+Global routing, not cell area, sets the band height. The floorplan script
+sizes the band from the top's cell area at synthesis (4,719 um2, flops in
+scan form) at a chosen density. The three heights tried are listed below
+(ktr_top Band Height and Placed Timing).
+
+========== ============ =============================
+Density    Band height  Global-route overflow
+========== ============ =============================
+25%        22.41 um     655,707
+12%        46.71 um     4,352
+9%         62.10 um     0
+========== ============ =============================
+
+The overflow lies on M2, M4 and M6, the horizontal layers on which the
+crossbar buses and the key streams of the eight banks run along the band.
+At 62.10 um the top's 45,134 placed cells (6,297 um2) fill about 12% of
+the band.
 
 12. Power
 =========
@@ -502,15 +539,15 @@ cycle (an estimate that rests on the SRAM model).
 ================================ ==================================== =========
 Load                             SRAM accesses                        SRAM power
 ================================ ==================================== =========
-MBIST on all macros              32 macros, every cycle               192 mW
-Four streams and an injection    16 macros at one read in four        24 mW
+MBIST on all macros              48 macros, every cycle               288 mW
+Four streams and an injection    24 macros at one read in six         30 mW
                                  cycles, plus one macro written
 ================================ ==================================== =========
 
 MBIST is expected to be the heavier load. At 1.25 times its SRAM power the
-block draws about 240 mW, about 340 mA at 0.7 V before the logic, shared by
-about 30 VDD bumps over the die. In one partition the four macros put 24 mW
-on 16,320 um2, about 1.5 W/mm2. Both loads are analysed, the logic's share
+block draws about 360 mW, about 510 mA at 0.7 V before the logic, shared by
+about 40 VDD bumps over the die. In one partition the six macros put 36 mW
+on 20,387 um2, about 1.8 W/mm2. Both loads are analysed, the logic's share
 coming from the activity of the workload run, and the heavier is signed
 off.
 
@@ -542,37 +579,66 @@ across the die, while the XTS engines abut the south edge.
 ------------
 
 The longest route between a bank and the crossbar runs from the port edge of
-``u_bank4`` (or ``u_bank7``) to the middle of the band. The middle of its
-port edge lies about 285 um west and 115 um north of the crossbar, and its
-farthest bit adds the rest of about 450 um. Buffered on M6 or M7 this takes
-about 150 ps. Edges 1 to 2 and 8 to 9 each cross it once. On 8 to 9, after
-the route and about 70 ps of clock-to-output and setup, about 0.75 ns is left
-of the cycle for the response mux, so no register is needed in the band and
-the twelfth cycle stays as margin.
+``u_bank4`` to the crossbar, which the placer puts about 462 um from the west
+edge of the band. The key-stream ports of ``u_bank4`` lie in front of its
+column A, about 36 um from the west edge and 144 um above the middle of the
+band, so the route is about 570 um, against 450 um planned. Buffered, it
+takes about 370 ps at placement. Edges 1 to 2 and 8 to 9 each cross it once.
+On 8 to 9 the partition's output register and its BUFx6f port buffer take
+about 250 ps to the port, and after the route and the 30 ps uncertainty
+about 350 ps is left for the response mux and its setup. No register is
+needed in the band, and the twelfth cycle stays as margin.
+
+At placement, with ideal clocks at SS, the paths within 30 ps of the clock
+were the replay grant, the update port of ``u_bank7``, a status read and the
+unwrap round loop, none of them on the path of the first round key. The
+worst runs from ``rpl_valid`` of ``u_bank4`` through 15 gate levels of grant
+logic into the crossbar's lookup registers and misses by 14 ps (ktr_top Band
+Height and Placed Timing). Nothing is routed yet.
 
 The SRAM read from edge 5 to edge 6 takes about 0.24 ns in the macro
 (derated) before the BIST compare tap, which leaves well over half the cycle
-(an estimate).
+(an estimate). The partition's worst path after detailed placement, with
+91 ps to spare, is the stripe address (``5s + w div 6``), which needs an
+adder at six macros where eight words a slot needed only a shift. After the
+trial clock tree the partition's worst slack is 35 ps.
 
 13.3 Cells
 ----------
 
 At each level, SLVT cells may be at most 28% of the instances, and hold
 buffers must take under 10% of the cell area. Every macro input has 50 ps
-of hold at every corner (typical model only), and up to five hold buffers on
-each of the 138 inputs of four macros take about 160 um2, about 4.5% of the
-partition's cell area (an estimate). The rest of the partition's hold
-repair must fit in the remaining 5%. At the top, the hold buffers on the scan
-wires between partitions, which are tight in shift at the fast corner, count
-against the top's own 10%.
+of hold at every corner (typical model only). Up to five hold buffers on
+each of the 138 inputs of six macros would take about 240 um2, about 7% of
+the partition's 3,242 um2 of cells (an estimate), and the rest of the
+partition's hold repair must fit in the remaining 3%. The trial clock tree
+needed 310 hold buffers at SS, and the fast corner has not been loaded. At
+the top, the hold buffers on the scan wires between partitions, which are
+tight in shift at the fast corner, count against the top's own 10%.
 
 14. Sizing
 ==========
 
-``SLOTS`` is planned at 32 and may be any of 24, 32, 40 and 48. The tag
-count, the number of macros per bank and all widths follow from it in
-``ktr_pkg``. The value is settled at first synthesis against the estimates
-of 22,000 instances per partition and 195,000 placed cells, and the records
-of that decision are kept with the runs. A value other than 32 redoes the
-partition floorplan of section 11.1 and the die outline of section 11.2
-before placement.
+``SLOTS`` may be any of 24, 32, 40 and 48, and the block is built with 48.
+The tag count, the number of macros per bank and all widths follow from it
+in ``ktr_pkg``. The value was settled at first synthesis against the
+estimates of 22,000 instances per partition and 195,000 placed cells (First
+Synthesis of ktr_bank and the Choice of SLOTS). The results for each value
+are listed below. The placed totals at 24 to 40 slots are scaled from the
+one placed run at 48.
+
+======= ====== ============ ============== ================ ======================
+SLOTS   SRAMs  Cells at     2:1 core at    Placed in all    Partition floorplan
+               synthesis    56% (um)
+======= ====== ============ ============== ================ ======================
+24      3      9,296        146.2 x 73.4   about 131,000    fails, odd SRAM count
+32      4      11,224       166.8 x 83.4   about 148,000    fails, core below 84 um
+40      5      13,217       184.7 x 92.9   about 167,000    fails, odd SRAM count
+48      6      15,515       201.9 x 101.0  about 188,000    fits, three columns
+======= ====== ============ ============== ================ ======================
+
+At 48 slots the partition comes nearest to the estimate of 22,000 instances
+and the block nearest to 195,000 placed cells, and the six SRAMs fit in
+pairs around three logic columns. A change of ``SLOTS`` redoes the partition
+floorplan of section 11.1 and the die outline of section 11.2 before
+placement.
