@@ -72,16 +72,21 @@ module ktr_slot_table
   // Lookup check
   // --------------------------------------------------------------------------
 
+  logic              hit_slot_ok;
   logic              hit_valid;
   logic              hit_pending;
   logic [NSID_W-1:0] hit_nsid;
   logic [CNT_W-1:0]  hit_count;
 
-  assign hit_valid   = valid[req_slot];
-  assign hit_pending = pending[req_slot];
-  assign hit_nsid    = nsid[req_slot];
-  assign hit_count   = count[req_slot];
-  assign check_gen   = generation[req_slot];
+  // A slot index at or above SLOTS reads as zero here and below, so that no
+  // read passes the end of the tables.
+  assign hit_slot_ok = (32'(req_slot) < SLOTS);
+
+  assign hit_valid   = hit_slot_ok ? valid[req_slot]      : 1'b0;
+  assign hit_pending = hit_slot_ok ? pending[req_slot]    : 1'b0;
+  assign hit_nsid    = hit_slot_ok ? nsid[req_slot]       : '0;
+  assign hit_count   = hit_slot_ok ? count[req_slot]      : '0;
+  assign check_gen   = hit_slot_ok ? generation[req_slot] : '0;
 
   // check_beat is the same as check_serve or check_error, written without
   // the namespace compare for the stream context clock gate.
@@ -218,6 +223,7 @@ module ktr_slot_table
 
   logic              operation_valid;
   logic [SLOT_W-1:0] operation_slot;
+  logic              operation_slot_ok;
   logic              operation_begin;
   logic              operation_commit;
   logic              next_valid;
@@ -227,10 +233,11 @@ module ktr_slot_table
   logic [SLOTS-1:0]  state_write;
   logic [SLOTS-1:0]  nsid_write;
 
-  assign operation_valid  = sweep_valid || control_valid;
-  assign operation_slot   = sweep_valid ? sweep_slot : control_slot;
-  assign operation_begin  = !sweep_valid && (control_op == UPD_BEGIN);
-  assign operation_commit = !sweep_valid && (control_op == UPD_COMMIT);
+  assign operation_valid   = sweep_valid || control_valid;
+  assign operation_slot    = sweep_valid ? sweep_slot : control_slot;
+  assign operation_slot_ok = (32'(operation_slot) < SLOTS);
+  assign operation_begin   = !sweep_valid && (control_op == UPD_BEGIN);
+  assign operation_commit  = !sweep_valid && (control_op == UPD_COMMIT);
 
   // BEGIN keeps valid and generation, COMMIT and INVALIDATE advance the generation.
   always_comb begin
@@ -239,9 +246,11 @@ module ktr_slot_table
     next_generation = '0;
     next_nsid       = '0;
     if (rst_n) begin
-      next_valid      = operation_begin ? valid[operation_slot] : operation_commit;
+      if (operation_slot_ok) begin
+        next_valid      = operation_begin ? valid[operation_slot] : operation_commit;
+        next_generation = generation[operation_slot] + GEN_W'(!operation_begin);
+      end
       next_pending    = operation_begin;
-      next_generation = generation[operation_slot] + GEN_W'(!operation_begin);
       next_nsid       = control_nsid;
     end
   end
@@ -345,17 +354,21 @@ module ktr_slot_table
   );
 
   always_ff @(posedge status_clk) begin
-    sts_data <= {pending[status_read_slot],
-                 valid[status_read_slot],
-                 generation[status_read_slot],
-                 count[status_read_slot],
-                 nsid[status_read_slot]};
+    if (32'(status_read_slot) < SLOTS) begin
+      sts_data <= {pending[status_read_slot],
+                   valid[status_read_slot],
+                   generation[status_read_slot],
+                   count[status_read_slot],
+                   nsid[status_read_slot]};
+    end else begin
+      sts_data <= '0;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Replacement drain view
   // --------------------------------------------------------------------------
 
-  assign pending_count_zero = count_zero[pending_slot];
+  assign pending_count_zero = (32'(pending_slot) < SLOTS) ? count_zero[pending_slot] : 1'b0;
 
 endmodule

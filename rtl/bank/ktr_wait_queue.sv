@@ -114,13 +114,17 @@ module ktr_wait_queue
   // Replay request
   // --------------------------------------------------------------------------
 
+  logic head_pending;
+
+  assign head_pending = (32'(entry[0].slot) < SLOTS) ? slot_pending[entry[0].slot] : 1'b0;
+
   // Dropped from the grant until the check has popped or kept the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpl_valid <= 1'b0;
       rpl_port  <= '0;
     end else begin
-      rpl_valid <= !empty && !slot_pending[entry[0].slot] && !rpl_grant && !replay_busy;
+      rpl_valid <= !empty && !head_pending && !rpl_grant && !replay_busy;
       rpl_port  <= empty ? '0 : entry[0].port;
     end
   end

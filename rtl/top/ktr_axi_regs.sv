@@ -10,6 +10,7 @@ module ktr_axi_regs
   input  logic                          axi_rst_n,
   input  logic                          clk,
   input  logic                          core_rst_n,
+  input  logic                          scan_en,
 
   // AXI4-Lite
   input  logic                          axi_awvalid,
@@ -212,19 +213,29 @@ module ktr_axi_regs
   // Key-encryption key
   // ==========================================================================
 
-  // KEK0 holds key bytes 0 to 3, which lie at the top of the bus
+  // KEK0 holds key bytes 0 to 3, which lie at the top of the bus. Each word
+  // is clocked only by its own write and by reset.
   logic [KEK_WORDS-1:0][31:0] kek_q;
 
-  always_ff @(posedge aclk) begin
-    if (!axi_rst_n) begin
-      kek_q <= '0;
-    end else begin
-      for (int w = 0; w < KEK_WORDS; w++) begin
-        if (write_ok && write_word == W_KEK + w) begin
-          kek_q[KEK_WORDS-1-w] <= w_data_q;
-        end
-      end
+  for (genvar w = 0; w < KEK_WORDS; w++) begin : g_kek
+    logic        word_write;
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    assign word_write = !axi_rst_n || (write_ok && write_word == W_KEK + w);
+
+    ktr_clock_gate u_kek_gate (
+      .clk         (aclk),
+      .enable      (word_write),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= axi_rst_n ? w_data_q : '0;
     end
+
+    assign kek_q[KEK_WORDS-1-w] = word_q;
   end
 
   assign kek = kek_q;

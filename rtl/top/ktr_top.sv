@@ -905,8 +905,47 @@ module ktr_top
   // Key injection, unwrap and expansion
   // ==========================================================================
 
+  // These units idle between replacements, so each runs on a clock of its
+  // own. An enable must cover every cycle in which a register of its unit
+  // can change: reset, an offered transfer, the unit's own activity and the
+  // edge that clears each of its one-cycle pulses. A change to one of these
+  // units has to keep its enable complete.
+  logic inject_clk;
+  logic unwrap_clk;
+  logic keyexp_clk;
+  logic inject_enable;
+  logic unwrap_enable;
+  logic keyexp_enable;
+
+  // Idle, the injection port's ready only follows quiesce
+  assign inject_enable = !core_rst_n || inj_valid || inject_busy || (inject_ready == quiesce);
+  assign unwrap_enable = !core_rst_n || frame_valid || unwrap_busy || fail_valid;
+  assign keyexp_enable = !core_rst_n || unwrap_key_valid || inv_valid || keyexp_busy
+                         || commit_valid || inv_done || inv_reject;
+
+  ktr_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inject_enable),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  ktr_clock_gate u_unwrap_gate (
+    .clk         (clk),
+    .enable      (unwrap_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unwrap_clk)
+  );
+
+  ktr_clock_gate u_keyexp_gate (
+    .clk         (clk),
+    .enable      (keyexp_enable),
+    .test_enable (scan_en),
+    .gated_clk   (keyexp_clk)
+  );
+
   ktr_inject u_inject (
-    .clk           (clk),
+    .clk           (inject_clk),
     .rst_n         (core_rst_n),
     .inj_valid     (inj_valid),
     .inj_ready     (inject_ready),
@@ -926,7 +965,7 @@ module ktr_top
   assign inj_ready = inject_ready & core_rst_n;
 
   ktr_unwrap u_unwrap (
-    .clk           (clk),
+    .clk           (unwrap_clk),
     .rst_n         (core_rst_n),
     .kek           (frame_kek),
     .frame_valid   (frame_valid),
@@ -947,7 +986,7 @@ module ktr_top
   );
 
   ktr_keyexp u_keyexp (
-    .clk           (clk),
+    .clk           (keyexp_clk),
     .rst_n         (core_rst_n),
     .key_valid     (unwrap_key_valid),
     .key_ready     (unwrap_key_ready),
@@ -982,6 +1021,7 @@ module ktr_top
     .axi_rst_n              (axi_rst_n),
     .clk                    (clk),
     .core_rst_n             (core_rst_n),
+    .scan_en                (scan_en),
     .axi_awvalid            (axi_awvalid),
     .axi_awready            (axi_awready),
     .axi_awaddr             (axi_awaddr),

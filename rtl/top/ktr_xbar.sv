@@ -102,7 +102,10 @@ module ktr_xbar
   // older_q[i][j] (i < j) is set when bank i's replay has waited longer than
   // bank j's. Only the oldest pending replay may be granted, which bounds the
   // wait of every replay by the stream windows in front of it.
+  logic [BANKS-1:0]                rpl_valid_q;
+  logic [BANKS-1:0][PORT_W-1:0]    rpl_port_q;
   logic [BANKS-1:0]                rpl_grant_q;
+  logic [BANKS-1:0]                rpl_granted_q;
   logic [BANKS-1:0]                rpl_tracked_q;
   logic [BANKS-1:0][BANKS-1:0]     older_q;
   logic [BANKS-1:0][BANKS-1:0]     older_d;
@@ -112,8 +115,24 @@ module ktr_xbar
   logic [BANKS-1:0]                rpl_go;
   logic [PORTS-1:0]                channel_blocked;
 
-  // The bank still shows the granted head for one cycle after the grant
-  assign rpl_pending = rpl_valid & ~rpl_grant_q;
+  // The replay requests are registered here, because the north row's
+  // rpl_valid arrives too late for the grant logic in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpl_valid_q <= '0;
+    end else begin
+      rpl_valid_q <= rpl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rpl_port_q <= rpl_port;
+  end
+
+  // The bank drops rpl_valid at the edge after it sees the grant, so the
+  // register still shows the granted head for two cycles after rpl_go.
+  // Both are masked. The bank reservation would also refuse a second grant.
+  assign rpl_pending = rpl_valid_q & ~rpl_grant_q & ~rpl_granted_q;
   assign rpl_arrive  = rpl_pending & ~rpl_tracked_q;
 
   function automatic logic is_older(input logic [BANKS-1:0][BANKS-1:0] table_q,
@@ -152,7 +171,7 @@ module ktr_xbar
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      rpl_go[b] = rpl_oldest[b] & bank_free[b] & channel_free[rpl_port[b]];
+      rpl_go[b] = rpl_oldest[b] & bank_free[b] & channel_free[rpl_port_q[b]];
     end
   end
 
@@ -161,7 +180,7 @@ module ktr_xbar
     channel_blocked = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (rpl_pending[b]) begin
-        channel_blocked[rpl_port[b]] = 1'b1;
+        channel_blocked[rpl_port_q[b]] = 1'b1;
       end
     end
   end
@@ -170,9 +189,11 @@ module ktr_xbar
     if (!rst_n) begin
       rpl_tracked_q <= '0;
       rpl_grant_q   <= '0;
+      rpl_granted_q <= '0;
     end else begin
       rpl_tracked_q <= rpl_pending & ~rpl_go;
       rpl_grant_q   <= rpl_go;
+      rpl_granted_q <= rpl_grant_q;
     end
   end
 
@@ -263,7 +284,7 @@ module ktr_xbar
         logic taken;
         taken = 1'b0;
         for (int b = 0; b < BANKS; b++) begin
-          taken = taken | lookup_grant[b][p] | (rpl_go[b] & (rpl_port[b] == PORT_W'(p)));
+          taken = taken | lookup_grant[b][p] | (rpl_go[b] & (rpl_port_q[b] == PORT_W'(p)));
         end
         if (taken) begin
           channel_busy_q[p] <= RESERVE_W'(STREAM_BEATS - 1);
@@ -479,7 +500,7 @@ module ktr_xbar
   end
 
   always_comb begin
-    idle = ~|lkp_valid_q & ~|rpl_grant_q & ~|rpl_valid & ~|error_valid_q;
+    idle = ~|lkp_valid_q & ~|rpl_grant_q & ~|rpl_granted_q & ~|rpl_valid_q & ~|error_valid_q;
     for (int b = 0; b < BANKS; b++) begin
       idle = idle & bank_free[b];
     end

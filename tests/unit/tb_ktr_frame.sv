@@ -233,7 +233,7 @@ module tb_ktr_frame;
     int         unwrap_cycles;
     int         flip;
 
-    bad_tags = '{16'h0100, 16'h8000, 16'hffff, 16'(TAGS)};
+    bad_tags = '{16'(TAGS + 1), 16'h8000, 16'hffff, 16'(TAGS)};
     build_sbox();
     for (int i = 0; i < 8; i++) begin
       kek1[32*i +: 32] = $urandom;

@@ -290,7 +290,7 @@ module tb_ktr_keyexp;
     bit [15:0]  tag;
     bit [15:0]  bad_tags [4];
 
-    bad_tags = '{16'h0100, 16'h8000, 16'hffff, 16'(TAGS)};
+    bad_tags = '{16'(TAGS + 1), 16'h8000, 16'hffff, 16'(TAGS)};
     build_sbox();
     expand_key(A3_KEY, w);
     for (int i = 0; i < 60; i++)
@@ -347,7 +347,7 @@ module tb_ktr_keyexp;
 
     // Key with an unsupported tag is taken without an update
     commits_before = commits;
-    inject(16'h0100, 32'h0, A3_KEY, C3_KEY, pulses, cycles);
+    inject(16'(TAGS), 32'h0, A3_KEY, C3_KEY, pulses, cycles);
     check(pulses == 0 && commits == commits_before && cycles <= 2,
           "key with unsupported tag reached a bank");
 
