@@ -7,6 +7,64 @@ open_stage scan
 check_endpoints
 
 # ----------------------------------------------------------------------------
+# Injection regions
+# ----------------------------------------------------------------------------
+
+# The key expansion drives upd_data of all eight partitions from one word
+# window and takes their upd_ready into its handshake. Left to the placer
+# it joins the other injection units at the west end, a band's length from
+# u_bank3 and u_bank7, so a region holds it near the middle of the
+# partitions' upd_data pins. The region ends 20 um short of the middle,
+# because the crossbar sits there and was pushed apart by a centred one,
+# and it is 80 um wide, because its flops piled up against the east edge
+# of a 60 um region and overflowed the tracks there. Pulled east, the
+# unwrap drags the frame buffer away from the injection ports, whose inputs
+# then miss, so a second region holds the buffer at the west end. Regions
+# are filled here, because the scan swap replaces the flops, and repair
+# buffers stay free.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set partitions [block_macros]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set band_top   [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]
+
+# Holds the cells whose names match the patterns between x0 and x1 of the
+# band, both in microns from the core's west edge.
+proc hold_in_band {name patterns x0 x1} {
+  global block dbu core site_width band_top
+  set left  [expr {[$core xMin] + round($x0 * $dbu / $site_width) * $site_width}]
+  set right [expr {[$core xMin] + round($x1 * $dbu / $site_width) * $site_width}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $left [$core yMin] $right $band_top
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    utl::error FLW 55 "no cell matches $patterns for region $name"
+  }
+  utl::info FLW 56 [format "region %s %.2f to %.2f um, %d cells" $name \
+    [expr {double($left - [$core xMin]) / $dbu}] [expr {double($right - [$core xMin]) / $dbu}] $members]
+}
+
+set pin_x {}
+foreach partition $partitions {
+  set box [[$partition findITerm {upd_data[0]}] getBBox]
+  lappend pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+}
+set keyexp_centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2 \
+  - double([$core xMin]) / $dbu}]
+hold_in_band keyexp {u_keyexp.* u_keyexp_gate.*} [expr {$keyexp_centre - 100}] [expr {$keyexp_centre - 20}]
+hold_in_band inject {u_inject.* u_inject_gate.*} 0 100
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -23,7 +81,6 @@ global_placement -timing_driven -routability_driven -density 0.50 -pad_left 1 -p
 # chain n of u_bank0 to u_bank7, and one top flop near the north edge that
 # drives scan_out[n]. The segments are sized so that the sixteen block
 # chains are equal within one flop.
-set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
@@ -31,7 +88,6 @@ foreach blockage [$block getBlockages] {
 set channel [open $::env(BANK_CHAINS)]
 set bank_lengths [string trim [read $channel]]
 close $channel
-set partitions [block_macros]
 set chains [llength $bank_lengths]
 
 # Flops behind the test clock mux belong to the AXI4-Lite tree, and a
