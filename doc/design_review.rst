@@ -94,7 +94,7 @@ No. Failing case                                   Severity Fix                 
     from cycle 0, and port 1 from bank 0 from               pending replay blocks new grants on its bank bound.
     cycle 15. A port 0 replay on bank 0 never               and requester, and replays are served one at
     found both free at once, while traffic kept             a time, oldest first, so a replay waits at
-    moving.                                                 most 240 cycles.
+    moving.                                                 most 241 cycles.
 3   ``axi_aresetn`` falls just before an ``aclk``  high     Fixed in the specification and RTL. Each     Reset nets timed from the second flop,
     edge while an INVALIDATE of tag 37 is held.             reset synchronizer is followed by two plain  timing at sign-off. test=resets,
     The tag bits clear one edge before the request          flops, so assertion reaches every register   ``axi_aresetn`` alone in each cycle of an

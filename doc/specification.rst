@@ -151,18 +151,21 @@ with an unsupported tag takes no bank. The top answers it with one error beat
 -----------
 
 A bank raises ``rpl_valid`` when the head of its wait queue may be replayed,
-and ``rpl_port`` names the requester. From that cycle no new lookup is
-granted on that bank or on that requester. Pending replays are taken one at a
+and ``rpl_port`` names the requester. The crossbar registers both, and from
+the cycle in which it samples them no new lookup is granted on that bank or
+on that requester. Pending replays are taken one at a
 time in the order in which they were raised. The replay being served gets
 ``rpl_grant`` in the first cycle in which its bank and requester are both
 free, never in the same cycle as a ``lkp_valid`` to that bank, and the grant
-reserves both for 30 cycles like a lookup. The bank pops the queue head at
-the grant and checks it again.
+reserves both for 30 cycles like a lookup. The crossbar ignores
+``rpl_valid`` for two cycles after a grant, while its register still shows
+the head just granted. The bank checks the head again at the table stage
+and pops it there, so a head that meets a new replacement stays.
 
 Every reservation ends within 30 cycles and none is renewed while a replay
 waits, so a replay is granted within 30 cycles of the grant of the replay
 before it. With at most one queue head per bank, a replay waits at most
-8 x 30 = 240 cycles after ``rpl_valid`` rises, however busy the other ports
+1 + 8 x 30 = 241 cycles after ``rpl_valid`` rises, however busy the other ports
 are. Responses on one requester can return out of request order after a
 replay, and the command ID tells them apart.
 
