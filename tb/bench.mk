@@ -39,6 +39,7 @@ bench-build: $(BENCH_BINARY)
 # its last line is BENCH PASS.
 bench: $(BENCH_BINARY)
 	@mkdir -p $(BENCH_DIR)/logs
+	@rm -f $(BENCH_DIR)/logs/test=*.log
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; \

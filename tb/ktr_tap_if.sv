@@ -15,7 +15,8 @@ interface ktr_tap_if (
   logic tdo_en;
   logic trst_n;
 
-  localparam int DR_MAX = 320;
+  // Longest data register, the BIST register at 3 + 72M bits
+  localparam int DR_MAX = 3 + 72 * ktr_pkg::MACROS;
 
   // Set by the bench
   real half_period_ns = 20.0;
@@ -26,6 +27,7 @@ interface ktr_tap_if (
   function automatic void note_error(string message);
     errors++;
     last_error = message;
+    $display("ERROR %0.3f ns: TAP: %s", $realtime, message);
   endfunction
 
   // One tck cycle: tms and tdi change on the falling edge, tdo and tdo_en

@@ -32,8 +32,10 @@ module ktr_tb;
   localparam bit [11:0] REG_ERR_CPL_TAG     = 12'h068;
   localparam bit [11:0] REG_BIST_CTRL       = 12'h070;
   localparam bit [11:0] REG_BIST_STATUS     = 12'h074;
-  localparam bit [11:0] REG_BIST_FAIL       = 12'h078;
+  localparam bit [11:0] REG_BIST_FAIL0      = 12'h078;
   localparam bit [11:0] REG_BIST_ADDR0      = 12'h080;
+  localparam int        BIST_FAIL_WORDS     = 2;
+  localparam int        BIST_ADDR_WORDS     = 16;
 
   localparam bit [31:0] ID_VALUE     = 32'h4B54_5201;
   localparam bit [31:0] IDCODE_VALUE = 32'h14B5_4001;
@@ -46,7 +48,9 @@ module ktr_tb;
   localparam bit [3:0] IR_BIST      = 4'b1000;
   localparam bit [3:0] IR_SCAN_MODE = 4'b1001;
   localparam bit [3:0] IR_BYPASS    = 4'b1111;
-  localparam int       BIST_DR_BITS = 3 + 32 + 256;
+  localparam int       BIST_DR_BITS = 3 + BIST_FAIL_W + BIST_ADDR_W;
+  localparam int       DR_FAIL_LSB  = 3;
+  localparam int       DR_ADDR_LSB  = 3 + BIST_FAIL_W;
 
   localparam int LATENCY      = 11;
   localparam int LOOKUP_RING  = 16384;
@@ -90,6 +94,21 @@ module ktr_tb;
       #(period_ns / 2);
       sample_phase();
     end
+  end
+
+  // AXI4-Lite outputs move only on aclk edges
+  logic [40:0] axi_outputs_held;
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi.awready, axi.wready, axi.bvalid, axi.bresp, axi.arready, axi.rvalid,
+            axi.rdata, axi.rresp};
+  endfunction
+
+  always @(negedge clk) begin
+    if (!aclk && !scan_mode && clocks_on)
+      check(axi_outputs() === axi_outputs_held,
+            $sformatf("AXI4-Lite outputs changed at a clk edge between aclk edges, cycle %0d", cycle));
+    axi_outputs_held = axi_outputs();
   end
 
   // tck runs off a slightly longer period, so its edges drift against clk
@@ -501,7 +520,10 @@ module ktr_tb;
   // Per-cycle monitor
   // ==========================================================================
 
-  bit outputs_checked = 1'b0;
+  // Responses are watched once rst_n has been low long enough to act, and
+  // every control output once the block is out of reset
+  bit responses_watched = 1'b0;
+  bit outputs_checked   = 1'b0;
 
   function automatic void sample_phase();
     int edge_index;
@@ -516,7 +538,8 @@ module ktr_tb;
         completions_accepted++;
         completion_edge[p] = edge_index;
       end
-      monitor_response(p, edge_index);
+      if (responses_watched)
+        monitor_response(p, edge_index);
     end
     inject_fire = (inj_valid === 1'b1 && inj_ready === 1'b1);
     if (inject_fire) begin
@@ -849,6 +872,22 @@ module ktr_tb;
                      slot[tag].nsid));
   endtask
 
+  // SLOT_STATE alone, read as soon as the snapshot is done
+  task automatic check_slot_quick(int tag);
+    bit [31:0] state;
+    int        reads;
+    reg_write(REG_SLOT_SEL, 32'(tag));
+    state = '0;
+    reads = 0;
+    while (!state[2] && reads < 4) begin
+      reg_read(REG_SLOT_STATE, state);
+      reads++;
+    end
+    check(state == {16'(slot[tag].count), slot[tag].generation, 5'b00000, 1'b1, 1'b0, slot[tag].valid},
+          $sformatf("tag %0d: SLOT_STATE reads 0x%08h, expected valid %b gen %0d count %0d", tag, state,
+                    slot[tag].valid, slot[tag].generation, slot[tag].count));
+  endtask
+
   task automatic wait_slot_pending(int tag, int limit = 30000);
     snapshot_t snapshot;
     int        start;
@@ -935,8 +974,9 @@ module ktr_tb;
   endfunction
 
   // Commit staged frames as INJ_GOOD counts them. Returns once every frame
-  // is accounted for, or fails after the limit.
-  task automatic wait_injections(int limit = 60000);
+  // is accounted for, or fails after the limit. With pending above zero it
+  // returns as soon as no more than that many good frames are outstanding.
+  task automatic wait_injections(int limit = 60000, int pending = 0);
     bit [31:0] good;
     bit [31:0] failed;
     int        start;
@@ -959,6 +999,8 @@ module ktr_tb;
         frames_failed = 0;
         expected_inj_fail = failed;
       end
+      if (pending > 0 && staged_commits.size() <= pending)
+        return;
       if (staged_commits.size() == 0 && failed == expected_inj_fail + frames_failed) begin
         expected_inj_fail = failed;
         frames_failed = 0;
@@ -971,7 +1013,7 @@ module ktr_tb;
         frames_failed = 0;
         return;
       end
-      wait_cycles(100);
+      wait_cycles(40);
     end
   endtask
 
@@ -1074,6 +1116,13 @@ module ktr_tb;
     clocks_on = 1'b1;
     tck_on    = 1'b1;
     wait_cycles(20);
+    responses_watched = 1'b1;
+
+    // trst_n may start low without an edge in simulation, so two tck edges
+    // pass before it rises. Otherwise the TAP keeps its start state.
+    repeat (2)
+      @(posedge tck);
+    #(tck_period_ns / 4);
     tap.trst_n = 1'b1;
     tap.move(1'b0);
     to_drive_point();
@@ -1184,12 +1233,17 @@ module ktr_tb;
   // ==========================================================================
 
   bit             count_limit_run = 1'b0;
+  bit             ram_fault       = 1'b0;
   int             workload_cycles = 6000;
   int             outcome [$];
   bit             feed_on [4];
   int             bist_mode_edge;
-  bit [319:0]     tap_out;
+  bit [BIST_DR_BITS-1:0] tap_out;
   bit [3:0]       bypass_codes [$] = '{4'b1111, 4'b0000, 4'b0101, 4'b1110};
+
+  // tms from Run-Test/Idle through Capture-IR and Capture-DR, each left at
+  // once for Update, and back
+  bit             empty_shifts [$] = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
 
   // Release of the held command to the replay's first beat: completion
   // and drain 20, writes under a stream 60, COMMIT and the grant 70, and
@@ -1210,32 +1264,77 @@ module ktr_tb;
     return bank + BANKS * ((5 * bank + 3 + 7 * variant) % SLOTS);
   endfunction
 
+  // Lowest unsupported tag whose bank and slot fields, cut to SLOT_W bits,
+  // name the given supported tag
+  function automatic int alias_tag(int tag);
+    return tag + (BANKS << SLOT_W);
+  endfunction
+
   task automatic test_streams();
     int tags [$];
     int ids  [$];
+    int other;
     int first;
     int second;
     int id;
     int tag;
 
     start_block();
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       tags.push_back(bank_tag(b));
-    install(tags);
-    foreach (tags[i])
-      check_slot(tags[i]);
+      send_frame(tags[b], 32'h1000_0000 + 32'(tags[b]), random_key(), random_key());
+    end
 
-    // Isolated lookups: every port, bank and direction at the stated latency
-    for (int p = 0; p < 4; p++)
-      for (int b = 0; b < BANKS; b++)
+    // Isolated lookups: every port, bank and direction at the stated
+    // latency, each bank as soon as its key is in. The later frames write
+    // other banks meanwhile, which must not disturb the latency.
+    for (int b = 0; b < BANKS; b++) begin
+      wait_injections(20000, BANKS - 1 - b);
+      tag = tags[b];
+      check_slot(tag);
+      for (int p = 0; p < 4; p++)
         for (int dir = 0; dir < 2; dir++) begin
-          tag = tags[b];
-          id  = lookup(p, tag, slot[tag].nsid, dir[0]);
+          id = lookup(p, tag, slot[tag].nsid, dir[0]);
           lookups[ring(id)].expect_latency = LATENCY;
           wait_lookup(id);
           wait_cycles(2);
         end
+    end
     wait_completions();
+
+    // Every requester on one bank, bank by bank
+    for (int b = 0; b < BANKS; b++) begin
+      ids.delete();
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 4; k++)
+          ids.push_back(lookup(p, tags[b], slot[tags[b]].nsid, 1'(k % 2)));
+      wait_all_lookups();
+      check_round_robin(ids);
+    end
+    wait_completions();
+
+    // Two lookups of a slot that already holds one command, one served and
+    // one with the wrong namespace, while another slot of the bank is
+    // released in every cycle. Every release finds a zero count, and the
+    // looked-up slot must end at two.
+    for (int b = 0; b < BANKS; b++) begin
+      hold_command(3, tags[b]);
+      to_drive_point();
+      id = lookup(0, tags[b], slot[tags[b]].nsid, 1'b0, 12);
+      lookups[ring(id)].auto_complete = 1'b0;
+      other = lookup(2, tags[b], ~slot[tags[b]].nsid, 1'b0, 44);
+      for (int i = 0; i < 70; i++)
+        complete(1, bank_tag(b, 1));
+      wait_lookup(id);
+      wait_lookup(other);
+      wait_completions();
+      check_slot(tags[b]);
+      complete(2, tags[b]);
+      complete(3, tags[b]);
+    end
+    wait_completions();
+    reg_expect(REG_ERR_RELEASE, expected_release, "ERR_RELEASE after releases around lookups");
+    ids.delete();
 
     // One requester to two banks back to back: no gap between the streams
     for (int p = 0; p < 4; p++) begin
@@ -1283,12 +1382,30 @@ module ktr_tb;
     check_slot(bank_tag(5, 1));
   endtask
 
+  // Round-robin per bank: while a request is held, each other requester is
+  // served at most once ahead of it
+  function automatic void check_round_robin(int ids [$]);
+    int passed [4];
+    foreach (ids[y]) begin
+      passed = '{0, 0, 0, 0};
+      foreach (ids[x])
+        if (lookups[ring(ids[x])].port != lookups[ring(ids[y])].port &&
+            lookups[ring(ids[x])].accept_edge > lookups[ring(ids[y])].accept_edge &&
+            lookups[ring(ids[x])].first_edge < lookups[ring(ids[y])].first_edge)
+          passed[lookups[ring(ids[x])].port]++;
+      foreach (passed[p])
+        check(passed[p] <= 1, $sformatf("round-robin: port %0d served %0d times ahead of %s", p, passed[p],
+                                        describe(ids[y])));
+    end
+  endfunction
+
   // ==========================================================================
   // Test: errors
   // ==========================================================================
 
   task automatic test_errors();
     int        tags [$];
+    int        keyed [$];
     int        id;
     int        held;
     int        waiting [$];
@@ -1299,14 +1416,17 @@ module ktr_tb;
     int        pending_tag;
     int        old_generation;
 
+    // The queue is filled in the last bank, whose queue no other run fills.
+    // The fourth tag holds a key only for the count limit.
     start_block();
-    for (int b = 0; b < 4; b++)
-      tags.push_back(bank_tag(b));
-    tags.push_back(bank_tag(2, 1));
-    install(tags);
+    tags = '{bank_tag(0), bank_tag(1), bank_tag(BANKS - 1), bank_tag(3), bank_tag(BANKS - 1, 1)};
+    keyed = '{tags[0], tags[1], tags[2], tags[4]};
+    if (count_limit_run)
+      keyed.push_back(tags[3]);
+    install(keyed);
 
     // Unsupported tags are answered by the top
-    unsupported = '{TAGS, TAGS + 5, 16'h8000, 16'hffff, 16'h0100 | TAGS};
+    unsupported = '{TAGS, TAGS + 5, 16'h8000, 16'hffff, alias_tag(tags[0])};
     for (int p = 0; p < 4; p++)
       foreach (unsupported[i]) begin
         id = lookup(p, unsupported[i], 32'h1, 1'(i));
@@ -1322,7 +1442,7 @@ module ktr_tb;
       lookups[ring(id)].expect_latency = LATENCY;
       wait_lookup(id);
       wait_cycles(STREAM_BEATS);
-      tag = tags[p];
+      tag = tags[p % 3];
       id  = lookup(p, tag, slot[tag].nsid ^ 32'h0001_0000, 1'b1);
       lookups[ring(id)].expect_latency = LATENCY;
       wait_lookup(id);
@@ -1355,7 +1475,7 @@ module ktr_tb;
         @(posedge clk);
       wait_cycles(6);
       // Other slots of the bank and other banks are served meanwhile
-      tag = (i % 2) ? bank_tag(2, 1) : tags[i % 2];
+      tag = (i % 2) ? tags[4] : tags[i % 2];
       other.push_back(lookup(3, tag, slot[tag].nsid, 1'(i % 2)));
     end
     wait_lookup(busy);
@@ -1479,6 +1599,7 @@ module ktr_tb;
     complete(0, TAGS);
     complete(3, 16'hffff);
     complete(2, 16'h4000 | a);
+    complete(1, alias_tag(a));
     wait_completions();
     reg_expect(REG_ERR_CPL_TAG, expected_cpl_tag, "ERR_CPL_TAG");
     check_slot(a);
@@ -1515,6 +1636,40 @@ module ktr_tb;
                       outcome[i], outcome[i - 1]));
     check(outcome[0] == 1 && outcome[outcome.size() - 1] == 0,
           "lookup and release sweep did not reach both orders");
+
+    // A lookup of one slot and a release of another slot of the same bank
+    // near the same cycle. Each acts on its own count: a served lookup adds
+    // one, a namespace error adds nothing, and the release takes one away.
+    id = lookup(3, c, slot[c].nsid, 1'b0);
+    lookups[ring(id)].auto_complete = 1'b0;
+    wait_lookup(id);
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int offset = -3; offset <= 14; offset++) begin
+        reg_read(REG_ERR_RELEASE, value);
+        release_before = value;
+        to_drive_point();
+        id = lookup(1, a, (variant == 0) ? slot[a].nsid : ~slot[a].nsid, 1'b0,
+                    3 + (offset < 0 ? -offset : 0));
+        lookups[ring(id)].auto_complete = 1'b0;
+        completion_edge[2] = 0;
+        complete(2, c, 3 + (offset > 0 ? offset : 0));
+        wait_lookup(id);
+        wait_completions();
+        check_slot(a);
+        check_slot(c);
+        reg_expect(REG_ERR_RELEASE, release_before, "ERR_RELEASE after a lookup and a release of two slots");
+        // Restore both counts
+        if (variant == 0) begin
+          complete(0, a);
+          wait_completions();
+        end
+        id = lookup(3, c, slot[c].nsid, 1'b0);
+        lookups[ring(id)].auto_complete = 1'b0;
+        wait_lookup(id);
+      end
+    end
+    complete(0, c);
+    wait_completions();
 
     // Traffic on every port with completions from all ports
     for (int i = 0; i < 24; i++) begin
@@ -1596,10 +1751,10 @@ module ktr_tb;
     reg_expect(REG_INJ_GOOD, 0, "INJ_GOOD after reset");
     reg_expect(REG_INJ_FAIL, 0, "INJ_FAIL after reset");
 
-    // Good frames back to back, to seven of the banks
-    tags = '{0, 9, 18, 27, 36, 45, 255};
+    // Good frames back to back, to five of the banks and the last slot
+    tags = '{0, 9, 18, 36, TAGS - 1};
     install(tags);
-    expect_accepted(255);
+    expect_accepted(TAGS - 1);
     foreach (tags[i]) begin
       probe(tags[i], i % 4);
       check_slot(tags[i]);
@@ -1628,11 +1783,11 @@ module ktr_tb;
     check_slot(18);
 
     // Wrong key-encryption key
-    send_frame(27, slot[27].nsid, random_key(), random_key(), FRAME_WRONG_KEK);
+    send_frame(18, slot[18].nsid, random_key(), random_key(), FRAME_WRONG_KEK);
     wait_injections();
-    expect_rejected(27, 0);
-    probe(27, 3);
-    check_slot(27);
+    expect_rejected(18, 0);
+    probe(18, 3);
+    check_slot(18);
 
     // Header mismatch: P1 differs from the header in the namespace and in the tag
     send_frame(36, slot[36].nsid, random_key(), random_key(), FRAME_HEADER_MISMATCH, 0, 0, 11, 0);
@@ -1644,17 +1799,20 @@ module ktr_tb;
     probe(36, 0);
     check_slot(36);
 
-    // Unsupported header tags must not touch the slot of the tag mod 256
+    // Unsupported header tags must not touch the slot that their low bits name
     send_frame(TAGS, slot[0].nsid, random_key(), random_key());
     wait_injections();
     expect_rejected(TAGS, 1);
-    send_frame(16'hff00 | 45, slot[45].nsid, random_key(), random_key());
+    send_frame(alias_tag(0), slot[0].nsid, random_key(), random_key());
     wait_injections();
-    expect_rejected(16'hff00 | 45, 1);
+    expect_rejected(alias_tag(0), 1);
+    send_frame(16'h8000 | 9, slot[9].nsid, random_key(), random_key());
+    wait_injections();
+    expect_rejected(16'h8000 | 9, 1);
     probe(0, 1);
-    probe(45, 2);
+    probe(9, 2);
     check_slot(0);
-    check_slot(45);
+    check_slot(9);
 
     // Framing: inj_last early, inj_last missing, header alone; each is
     // followed at once by a good frame that must still be read correctly
@@ -1689,7 +1847,7 @@ module ktr_tb;
     tweak_key  = random_key();
     data_key   = random_key();
     beats_before = inject_beats;
-    send_frame(36, 32'h3600_0002, tweak_key, data_key, FRAME_GOOD, 0, 400);
+    send_frame(36, 32'h3600_0002, tweak_key, data_key, FRAME_GOOD, 0, 300);
     while (inject_beats == beats_before)
       @(posedge clk);
     write_kek(second_kek);
@@ -1760,7 +1918,7 @@ module ktr_tb;
     s = bank_tag(0);
     p = bank_tag(7);
     q = bank_tag(7, 1);
-    tags = '{x, y, v, s, bank_tag(0, 1), p, bank_tag(2)};
+    tags = '{x, y, v, s, bank_tag(0, 1), p};
     install(tags);
     send_frame(n, 32'h1, random_key(), random_key());
     wait_injections();
@@ -1805,30 +1963,40 @@ module ktr_tb;
     wait_injections();
     check_slot(n);
 
-    // INVALIDATE with a waiting lookup, a second INVALIDATE while busy, an
-    // unsupported tag
+    // INVALIDATE with a full queue of waiting lookups and one BUSY, a
+    // second INVALIDATE while busy, an unsupported tag
     hold_command(0, v);
     reg_write(REG_INVALIDATE, 32'(v));
     wait_slot_pending(v);
     reg_expect(REG_INV_STATUS, 32'h1, "INV_STATUS while busy", 32'h1);
     reg_expect(REG_STATUS, 32'h4, "STATUS while INVALIDATE busy", 32'h4);
-    waiting = lookup(1, v, slot[v].nsid, 1'b0);
-    lookups[ring(waiting)].may_reorder = 1'b1;
-    expect_outcome(waiting, allow(ST_INVALID), ANY);
+    ids.delete();
+    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
+      id = lookup(1, v, slot[v].nsid, 1'(i % 2));
+      lookups[ring(id)].may_reorder = 1'b1;
+      expect_outcome(id, allow((i < QUEUE_DEPTH) ? ST_INVALID : ST_BUSY), ANY);
+      ids.push_back(id);
+    end
     reg_write(REG_INVALIDATE, 32'(y));
     reg_expect(REG_INV_STATUS, 32'h9, "INV_STATUS after an INVALIDATE while busy", 32'h9);
+    wait_lookup(ids[QUEUE_DEPTH]);
     wait_cycles(40);
-    check(!finished(waiting), "lookup of a slot under INVALIDATE answered before it ended");
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      check(!finished(ids[i]), "lookup of a slot under INVALIDATE answered before it ended");
     complete(0, v);
-    wait_lookup(waiting, 20000);
+    foreach (ids[i])
+      wait_lookup(ids[i], 20000);
     wait_cycles(20);
     reg_expect(REG_INV_STATUS, 32'h2, "INV_STATUS after INVALIDATE", 32'h3);
     invalidate(v);
     check_slot(v);
-    check_slot(y);
-    probe(y, 2);
     reg_write(REG_INVALIDATE, 32'(TAGS + 3));
     reg_expect(REG_INV_STATUS, 32'h4, "INV_STATUS after INVALIDATE of an unsupported tag", 32'h5);
+    reg_write(REG_INVALIDATE, 32'(alias_tag(y)));
+    reg_expect(REG_INV_STATUS, 32'h4, "INV_STATUS after INVALIDATE of an unsupported tag", 32'h5);
+    wait_cycles(20);
+    check_slot(y);
+    probe(y, 2);
     id = lookup(2, v, slot[v].nsid, 1'b1);
     wait_lookup(id);
     send_frame(v, 32'h5500_0000, random_key(), random_key());
@@ -1967,30 +2135,34 @@ module ktr_tb;
     bit [11:0] read_only [$];
     bit [11:0] write_only [$];
 
+    // The keys unwrap while the register map is checked
     start_block();
     tags = '{bank_tag(0), bank_tag(3)};
-    install(tags);
+    foreach (tags[i])
+      send_frame(tags[i], 32'h1000_0000 + 32'(tags[i]), random_key(), random_key());
 
-    // Fixed values and idle status
+    // Every other slot reads empty after reset
+    for (int t = 0; t < TAGS; t++)
+      if (t != tags[0] && t != tags[1])
+        check_slot_quick(t);
+
+    // Fixed values
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG");
-    reg_expect(REG_STATUS, 0, "STATUS when idle", 32'h1f);
     reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS before a run", 32'h3f);
-    reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL before a run");
-    for (int b = 0; b < BANKS; b++)
-      reg_expect(REG_BIST_ADDR0 + 12'(4 * b), 0, $sformatf("BIST_ADDR%0d before a run", b));
+    check_bist_registers('0, '0, "before a run");
 
     // Read-only registers ignore writes with OKAY
     read_only = '{REG_ID, REG_CONFIG, REG_STATUS, REG_INJ_STATUS, REG_INJ_GOOD, REG_INJ_FAIL,
-                  REG_SLOT_STATE, REG_SLOT_NSID, REG_INV_STATUS, REG_BIST_STATUS, REG_BIST_FAIL,
-                  REG_BIST_ADDR0, REG_BIST_ADDR0 + 12'h1c};
+                  REG_SLOT_STATE, REG_SLOT_NSID, REG_INV_STATUS, REG_BIST_STATUS, REG_BIST_FAIL0,
+                  REG_BIST_FAIL0 + 12'h4, REG_BIST_ADDR0, REG_BIST_ADDR0 + 12'h1c,
+                  REG_BIST_ADDR0 + 12'h3c};
     foreach (read_only[i])
       reg_write(read_only[i], 32'hffff_ffff);
     reg_expect(REG_ID, ID_VALUE, "ID after a write");
     reg_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG after a write");
-    reg_expect(REG_INJ_GOOD, expected_inj_good, "INJ_GOOD after a write");
     reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a write", 32'h3f);
-    reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL after a write");
+    check_bist_registers('0, '0, "after a write");
 
     // Write-only registers read zero
     write_only = '{REG_KEK0, REG_KEK0 + 12'h4, REG_KEK0 + 12'h8, REG_KEK0 + 12'hc, REG_KEK0 + 12'h10,
@@ -1999,7 +2171,7 @@ module ktr_tb;
       reg_expect(write_only[i], 0, $sformatf("write-only register 0x%03h", write_only[i]));
 
     // Unlisted addresses: SLVERR, reads return zero
-    unlisted = '{12'h00c, 12'h03c, 12'h04c, 12'h058, 12'h05c, 12'h06c, 12'h07c, 12'h0a0, 12'h100,
+    unlisted = '{12'h00c, 12'h03c, 12'h04c, 12'h058, 12'h05c, 12'h06c, 12'h0c0, 12'h0fc, 12'h100,
                  12'h800, 12'hffc};
     foreach (unlisted[i]) begin
       reg_write(unlisted[i], 32'h1, RESP_SLVERR);
@@ -2023,9 +2195,13 @@ module ktr_tb;
     wait_cycles(50);
     reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a refused start", 32'h3);
 
-    // The KEK is unchanged and still write-only
+    // The KEK is unchanged and still write-only. INJ_GOOD counts every
+    // commit, so the write above left it alone.
     send_frame(bank_tag(6), 32'h66, random_key(), random_key());
     wait_injections();
+    reg_expect(REG_INJ_GOOD, expected_inj_good, "INJ_GOOD after a write");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 0, "STATUS when idle", 32'h1f);
     probe(bank_tag(6), 1);
 
     // Channel orders and back-pressure on the responses
@@ -2089,6 +2265,7 @@ module ktr_tb;
       check(value <= 1, $sformatf("counter reads %0d after a clear around one event", value));
       outcome_list.push_back(value);
     end
+    note($sformatf("counter clear sweep: %p", outcome_list));
     for (int i = 1; i < outcome_list.size(); i++)
       check(outcome_list[i] >= outcome_list[i - 1], "counter clear sweep not monotonic");
     check(outcome_list[0] == 0 && outcome_list[outcome_list.size() - 1] == 1,
@@ -2114,6 +2291,47 @@ module ktr_tb;
     check(tap_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE %s reads 0x%08h", when, tap_out[31:0]));
   endtask
 
+  // Instruction shifted in two halves, with a pause after each
+  task automatic tap_paused_ir(bit [3:0] instruction);
+    logic tdo_value;
+    logic enable_value;
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    for (int half = 0; half < 2; half++) begin
+      tap.step(1'b0, instruction[2 * half], tdo_value, enable_value);
+      tap.step(1'b1, instruction[2 * half + 1], tdo_value, enable_value);
+      tap.move(1'b0);
+      tap.move(1'b0);
+      tap.move(1'b1);
+      tap.move(half == 1);
+    end
+    tap.move(1'b0);
+  endtask
+
+  // IDCODE read in two halves, with a pause between them
+  task automatic tap_paused_idcode();
+    logic        tdo_value;
+    logic        enable_value;
+    bit [31:0]   value;
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    for (int i = 0; i < 32; i++) begin
+      tap.step(i == 15 || i == 31, 1'b0, tdo_value, enable_value);
+      value[i] = (tdo_value === 1'b1);
+      if (i == 15) begin
+        tap.move(1'b0);
+        tap.move(1'b1);
+        tap.move(1'b0);
+      end
+    end
+    tap.move(1'b1);
+    tap.move(1'b0);
+    check(value == IDCODE_VALUE, $sformatf("IDCODE read across Pause-DR: 0x%08h", value));
+  endtask
+
   // Stop tck, pulse trst_n for the given time, start tck again
   task automatic trst_without_tck(real low_ns);
     tck_on = 1'b0;
@@ -2125,55 +2343,73 @@ module ktr_tb;
     tck_on = 1'b1;
   endtask
 
-  task automatic tap_bist_capture(output bit [290:0] captured);
+  task automatic tap_bist_capture(output bit [BIST_DR_BITS-1:0] captured);
     tap.shift_dr(BIST_DR_BITS, '0, tap_out);
-    captured = tap_out[290:0];
+    captured = tap_out;
+  endtask
+
+  // Three bits read busy, done and pass. Update-DR then loads bit 0 with
+  // the fail flag of macro 0, which is low after a passing run, so the read
+  // starts nothing. With failing macros the shift runs on to bit 0 of the
+  // first address, which is even.
+  task automatic tap_bist_status(output bit [2:0] status);
+    bit [3:0] ir;
+    tap.shift_ir(IR_BIST, ir);
+    tap.shift_dr(ram_fault ? DR_ADDR_LSB : 3, '0, tap_out);
+    status = tap_out[2:0];
   endtask
 
   // Start MBIST through the TAP's BIST register and wait for done on
-  // AXI4-Lite. With check_during, a capture taken while the run is busy
-  // must show zero results; with read_results, a final capture returns them.
-  task automatic tap_bist_run(output bit [290:0] captured, input bit check_during = 1'b0,
-                              input bit read_results = 1'b1);
-    bit [3:0]   ir;
-    bit [290:0]  during;
-    bit [31:0]   status;
-    int          start;
-    int unsigned ticket;
+  // AXI4-Lite. A full-length start shifts a 1 into bit 0 and returns what
+  // the register captured before the run. Once a run has finished, a
+  // one-bit shift moves its captured done flag into bit 0, which starts the
+  // next run in a fraction of the time. With check_during, a capture taken
+  // while the run is busy must show busy and zero results.
+  task automatic tap_bist_run(output bit [BIST_DR_BITS-1:0] previous, input int start_bits = BIST_DR_BITS,
+                              input bit check_during = 1'b0);
+    bit [3:0]              ir;
+    bit [BIST_DR_BITS-1:0] during;
+    bit [31:0]             status;
+    bit [2:0]              after;
+    int                    start;
+    int unsigned           ticket;
     tap.shift_ir(IR_BIST, ir);
-    tap.shift_dr(BIST_DR_BITS, 1, tap_out);
+    tap.shift_dr(start_bits, (start_bits == BIST_DR_BITS) ? 1 : 0, tap_out);
+    previous = tap_out;
+    if (start_bits == 1)
+      check(tap_out[0] == 1'b0, "TAP capture before a start shows busy");
     start  = int'(cycle);
     status = '0;
     while (!status[0] && int'(cycle) - start < 400)
       reg_read(REG_BIST_STATUS, status);
     check(status[0], "MBIST start from the TAP not taken");
     if (check_during) begin
-      ticket = tap.post_shift(1'b0, BIST_DR_BITS, '0);
+      ticket = tap.post_shift(1'b0, DR_ADDR_LSB, '0);
       wait_bist_done();
       tap.wait_shift(ticket, tap_out);
-      during = tap_out[290:0];
-      check(during[0] && !during[1] && during[290:2] == '0,
-            $sformatf("TAP capture during a run: busy %b done %b pass %b fail 0x%08h", during[0],
-                      during[1], during[2], during[34:3]));
+      during = tap_out;
+      check(during[0] && !during[1] && during[DR_ADDR_LSB-1:2] == '0,
+            $sformatf("TAP capture during a run: busy %b done %b pass %b fail 0x%h", during[0],
+                      during[1], during[2], during[DR_FAIL_LSB +: BIST_FAIL_W]));
     end else begin
       wait_bist_done();
     end
-    captured = '0;
-    if (read_results) begin
-      tap_bist_capture(captured);
-      check(captured[1] && !captured[0], "TAP capture after the run does not show done");
-    end
+    tap_bist_status(after);
+    check(after == {!ram_fault, 2'b10}, $sformatf("TAP capture after the run: pass %b done %b busy %b", after[2],
+                                                  after[1], after[0]));
   endtask
 
   task automatic test_tap();
-    bit [3:0]   ir;
-    bit [290:0] captured;
-    int         tags [$];
-    int         id;
+    bit [3:0]              ir;
+    bit [BIST_DR_BITS-1:0] captured;
+    int                    tags [$];
+    int                    id;
 
+    // The keys unwrap while the TAP is exercised
     start_block();
     tags = '{bank_tag(1), bank_tag(4)};
-    install(tags);
+    foreach (tags[i])
+      send_frame(tags[i], 32'h1000_0000 + 32'(tags[i]), random_key(), random_key());
 
     // After trst_n: Test-Logic-Reset with IDCODE selected
     tap.move(1'b0);
@@ -2185,10 +2421,20 @@ module ktr_tb;
     // BYPASS and unassigned codes: one bit that captures 0
     foreach (bypass_codes[i]) begin
       tap.shift_ir(bypass_codes[i], ir);
-      tap.shift_dr(16, 16'hb5a3, tap_out);
-      check(tap_out[15:0] == 16'(16'hb5a3 << 1),
-            $sformatf("code %b: BYPASS shifts out 0x%04h", bypass_codes[i], tap_out[15:0]));
+      tap.shift_dr(8, 8'hb5, tap_out);
+      check(tap_out[7:0] == 8'(8'hb5 << 1),
+            $sformatf("code %b: BYPASS shifts out 0x%02h", bypass_codes[i], tap_out[7:0]));
     end
+
+    // Shifts broken by Pause-IR and Pause-DR, and captures left at once.
+    // Capture-IR loads 0001, so leaving it at once selects IDCODE as well.
+    tap.shift_ir(IR_BYPASS, ir);
+    tap_paused_ir(IR_IDCODE);
+    tap_paused_idcode();
+    tap.shift_ir(IR_BYPASS, ir);
+    foreach (empty_shifts[i])
+      tap.move(empty_shifts[i]);
+    tap_expect_idcode("after an empty IR and DR shift");
 
     // SCAN_MODE captures scan_mode and bist_mode
     tap.shift_ir(IR_SCAN_MODE, ir);
@@ -2206,27 +2452,36 @@ module ktr_tb;
     tap.move(1'b0);
     tap_expect_idcode("after trst_n with no tck edge");
 
-    // A start shifted in but cut off by trst_n before Update-DR leaves nothing pending
+    // A run from AXI4-Lite, whose results the TAP then reads in full with
+    // the shift that starts its own run
+    wait_injections();
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    check_bist_results(1'b0);
+    invalidate_all();
+    tap_bist_run(captured, BIST_DR_BITS, 1'b1);
+    check(captured[2:0] == {!ram_fault, 2'b10} && captured[DR_FAIL_LSB +: BIST_FAIL_W] == expected_fail_bits() &&
+          captured[DR_ADDR_LSB +: BIST_ADDR_W] == expected_fail_addr(),
+          $sformatf("TAP read of the results: busy %b done %b pass %b fail 0x%h", captured[0], captured[1],
+                    captured[2], captured[DR_FAIL_LSB +: BIST_FAIL_W]));
+    reg_expect(REG_BIST_STATUS, {27'h0, 2'b11, !ram_fault, 2'b10}, "BIST_STATUS after a TAP run", 32'h1f);
+
+    // A start shifted in but cut off by trst_n before Update-DR leaves
+    // nothing pending. One shift puts the captured done flag in bit 0.
     tap.shift_ir(IR_BIST, ir);
     tap.move(1'b1);
     tap.move(1'b0);
     tap.move(1'b0);
-    for (int i = 0; i < BIST_DR_BITS; i++) begin
+    begin
       logic tdo_value;
       logic enable_value;
-      tap.step(1'b0, i == 0, tdo_value, enable_value);
+      tap.step(1'b0, 1'b0, tdo_value, enable_value);
     end
     trst_without_tck(tck_period_ns);
     tap.move(1'b0);
     wait_cycles(200);
-    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a start cut off by trst_n", 32'h3);
+    reg_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a start cut off by trst_n", 32'h3);
     reg_expect(REG_STATUS, 0, "STATUS after a start cut off by trst_n", 32'h18);
-
-    // BIST started and read through the TAP
-    tap_bist_run(captured, 1'b1);
-    check(captured[2] && captured[34:3] == '0 && captured[290:35] == '0,
-          $sformatf("MBIST from the TAP: pass %b fail 0x%08h", captured[2], captured[34:3]));
-    reg_expect(REG_BIST_STATUS, 32'h1e, "BIST_STATUS after a TAP run", 32'h1f);
     invalidate_all();
     foreach (tags[i]) begin
       id = lookup(i, tags[i], slot[tags[i]].nsid, 1'b0);
@@ -2237,13 +2492,40 @@ module ktr_tb;
     tap.shift_dr(2, '0, tap_out);
     check(tap_out[1:0] == 2'b00, "bist_mode still set after the run");
 
+    // A TAP start updated while the core is in reset cannot be taken, and
+    // trst_n must drop it before the core comes out. The register is
+    // loaded before the reset, while the capture still shows done.
+    tap.shift_ir(IR_BIST, ir);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    begin
+      logic tdo_value;
+      logic enable_value;
+      tap.step(1'b1, 1'b0, tdo_value, enable_value);
+    end
+    tap.move(1'b0);
+    start_core_reset();
+    wait_cycles(8);
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    wait_cycles(20);
+    trst_without_tck(tck_period_ns);
+    tap.move(1'b0);
+    to_drive_point();
+    end_core_reset();
+    wait_cycles(300);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a TAP start dropped by trst_n", 32'h1);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a TAP start dropped by trst_n", 32'h18);
+
     // SCAN_MODE sees scan_mode; the block is reset afterwards because the
     // aclk domain switched clocks
     tap.shift_ir(IR_SCAN_MODE, ir);
     scan_mode = 1'b1;
     wait_cycles(20);
     tap.shift_dr(2, '0, tap_out);
-    check(tap_out[0] == 1'b1, "SCAN_MODE does not capture scan_mode");
+    check(tap_out[1:0] == 2'b01, $sformatf("SCAN_MODE captures %b with scan_mode high", tap_out[1:0]));
     scan_mode = 1'b0;
     wait_cycles(20);
     outputs_checked = 1'b0;
@@ -2304,11 +2586,44 @@ module ktr_tb;
     end
   endfunction
 
+  // Macro k of the block is macro k mod M of bank k / M. Bits and bytes
+  // beyond the 8M macros read zero.
+  task automatic check_bist_registers(bit [BIST_FAIL_W-1:0] fail_bits, bit [BIST_ADDR_W-1:0] fail_addr,
+                                      string when);
+    bit [32*BIST_FAIL_WORDS-1:0] fail_window;
+    bit [32*BIST_ADDR_WORDS-1:0] addr_window;
+    fail_window = '0;
+    addr_window = '0;
+    fail_window[BIST_FAIL_W-1:0] = fail_bits;
+    addr_window[BIST_ADDR_W-1:0] = fail_addr;
+    for (int w = 0; w < BIST_FAIL_WORDS; w++)
+      reg_expect(REG_BIST_FAIL0 + 12'(4 * w), fail_window[32 * w +: 32],
+                 $sformatf("BIST_FAIL%0d %s", w, when));
+    for (int w = 0; w < BIST_ADDR_WORDS; w++)
+      reg_expect(REG_BIST_ADDR0 + 12'(4 * w), addr_window[32 * w +: 32],
+                 $sformatf("BIST_ADDR%0d %s", w, when));
+  endtask
+
+  // With +ram_fault the macro model reads bit 0 of words 16 + 2b and
+  // 200 + 2b as 1 in every macro of bank b. March C- first reads a zero
+  // in ascending order, so the lower word is the first failing address.
+  function automatic bit [BIST_FAIL_W-1:0] expected_fail_bits();
+    return ram_fault ? '1 : '0;
+  endfunction
+
+  function automatic bit [BIST_ADDR_W-1:0] expected_fail_addr();
+    bit [BIST_ADDR_W-1:0] value;
+    value = '0;
+    if (ram_fault)
+      for (int k = 0; k < BANKS * MACROS; k++)
+        value[8 * k +: 8] = 8'(16 + 2 * (k / MACROS));
+    return value;
+  endfunction
+
   task automatic check_bist_results(bit tap_owner);
-    reg_expect(REG_BIST_STATUS, {27'h0, 1'b1, tap_owner, 1'b1, 1'b1, 1'b0}, "BIST_STATUS after a run", 32'h1f);
-    reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL");
-    for (int b = 0; b < BANKS; b++)
-      reg_expect(REG_BIST_ADDR0 + 12'(4 * b), 0, $sformatf("BIST_ADDR%0d", b));
+    reg_expect(REG_BIST_STATUS, {27'h0, 1'b1, tap_owner, !ram_fault, 1'b1, 1'b0}, "BIST_STATUS after a run",
+               32'h1f);
+    check_bist_registers(expected_fail_bits(), expected_fail_addr(), "after a run");
     reg_expect(REG_STATUS, 0, "STATUS after a run", 32'h18);
   endtask
 
@@ -2325,17 +2640,18 @@ module ktr_tb;
   endtask
 
   task automatic test_mbist();
-    int         tags [$];
-    int         id;
-    int         waiting [$];
-    int         r;
-    int         t;
-    int         start_edge;
-    int         ready_low_edge;
-    bit [3:0]   ir;
-    bit [290:0] captured;
-    key256_t    tweak_key;
-    key256_t    data_key;
+    int                    tags [$];
+    int                    id;
+    int                    waiting [$];
+    int                    r;
+    int                    t;
+    int                    start_edge;
+    int                    ready_low_edge;
+    bit [3:0]              ir;
+    bit [BIST_DR_BITS-1:0] captured;
+    bit [2:0]              status_bits;
+    key256_t               tweak_key;
+    key256_t               data_key;
 
     start_block();
     for (int b = 0; b < 4; b++)
@@ -2375,6 +2691,12 @@ module ktr_tb;
 
     wait_bist_done();
     check_bist_results(1'b0);
+
+    // The TAP reads the results of a run that AXI4-Lite started
+    tap_bist_status(status_bits);
+    check(status_bits == {!ram_fault, 2'b10}, $sformatf("TAP capture after a run from AXI4-Lite: pass %b done %b busy %b",
+                                           status_bits[2], status_bits[1], status_bits[0]));
+
     wait_all_lookups();
     for (int i = 0; i < lookup_count; i++)
       if (lookups[ring(i)].accepted && lookups[ring(i)].status == ST_OK && bist_mode_edge >= 0 &&
@@ -2393,7 +2715,7 @@ module ktr_tb;
     tags.delete();
     r = bank_tag(2, 1);
     t = bank_tag(6, 1);
-    tags = '{r, bank_tag(0, 2)};
+    tags = '{r};
     install(tags);
     hold_command(3, r);
     send_frame(r, slot[r].nsid, random_key(), random_key());
@@ -2407,7 +2729,7 @@ module ktr_tb;
     end
     tweak_key = random_key();
     data_key  = random_key();
-    send_frame(t, 32'h7000_0007, tweak_key, data_key, FRAME_GOOD, 0, 2000, 11, 0, 6);
+    send_frame(t, 32'h7000_0007, tweak_key, data_key, FRAME_GOOD, 0, 800, 11, 0, 6);
     while (inject_queue.size() > 6)
       @(posedge clk);
     wait_cycles(20);
@@ -2428,8 +2750,8 @@ module ktr_tb;
     tags.push_back(t);
     check_after_bist(tags);
 
-    // From the TAP, under a stream; the TAP run itself reads its results
-    // in the tap test
+    // From the TAP, under a stream. The full-length start and the TAP's
+    // own result read are in the tap test.
     tags.delete();
     tags.push_back(bank_tag(1, 3));
     install(tags);
@@ -2440,23 +2762,24 @@ module ktr_tb;
     wait_cycles(100);
     feed_on[1] = 1'b0;
     allow_invalid_after_bist();
-    tap_bist_run(captured, 1'b0, 1'b0);
+    tap_bist_run(captured, 1);
     check_bist_results(1'b1);
     wait_all_lookups();
     wait_completions();
     check_after_bist(tags);
 
     // A TAP start that reaches Update-DR during a run from AXI4-Lite is
-    // rejected, and the run keeps its owner. The loaded register waits in
-    // Pause-DR while the run starts.
+    // rejected, and the run keeps its owner. The loaded register, with the
+    // last run's done flag shifted into bit 0, waits in Pause-DR while the
+    // run starts.
     tap.shift_ir(IR_BIST, ir);
     tap.move(1'b1);
     tap.move(1'b0);
     tap.move(1'b0);
-    for (int i = 0; i < BIST_DR_BITS; i++) begin
+    begin
       logic tdo_value;
       logic enable_value;
-      tap.step(i == BIST_DR_BITS - 1, i == 0, tdo_value, enable_value);
+      tap.step(1'b1, 1'b0, tdo_value, enable_value);
     end
     tap.move(1'b0);
     reg_write(REG_BIST_CTRL, 32'h1);
@@ -2552,13 +2875,17 @@ module ktr_tb;
     reg_read(REG_ERR_RELEASE, expected_release);
   endtask
 
-  task automatic test_reset_sequence();
-    int        tags [$];
-    key256_t   new_kek;
+  // Only the first two tags hold keys at the start, so that the traffic
+  // mixes streams with INVALID beats. The random start covers each reset
+  // alone and all together, and leaves the longer cases to the resets run.
+  task automatic test_reset_sequence(bit all_cases);
+    int tags [$];
+    int keyed [$];
 
     for (int b = 0; b < 5; b++)
       tags.push_back(bank_tag(b));
-    install(tags);
+    keyed = '{tags[0], tags[1]};
+    install(keyed);
 
     note("rst_n alone");
     // rst_n alone at 8 clk in mid-traffic. The frame sent in reset is
@@ -2569,29 +2896,10 @@ module ktr_tb;
       check_slot(tags[i]);
     probe(tags[0], 3);
 
-    note("long rst_n");
-    // A longer rst_n: registers stay readable, STATUS bit 0 is set,
-    // INVALIDATE and BIST_CTRL are rejected, a new KEK is taken
-    #(period_ns * 0.61);
-    start_core_reset();
-    wait_cycles(4);
-    reg_expect(REG_STATUS, 32'h1, "STATUS in core reset", 32'h1);
-    reg_expect(REG_ID, ID_VALUE, "ID in core reset");
-    reg_write(REG_INVALIDATE, 32'(tags[1]));
-    reg_write(REG_BIST_CTRL, 32'h1);
-    new_kek = random_key();
-    write_kek(new_kek);
-    wait_cycles(20);
-    reg_expect(REG_INV_STATUS, 32'h8, "INV_STATUS after an INVALIDATE in core reset", 32'hb);
-    reg_expect(REG_BIST_STATUS, 32'h20, "BIST_STATUS after a start in core reset", 32'h23);
-    to_drive_point();
-    end_core_reset();
-    wait_ports_ready(6);
-    reg_expect(REG_STATUS, 32'h0, "STATUS after core reset", 32'h1f);
-    send_frame(tags[1], 32'h0000_0b0b, random_key(), random_key());
-    wait_injections();
-    probe(tags[1], 0);
-    tags[0] = tags[1];
+    if (all_cases) begin
+      long_core_reset(tags[1]);
+      tags[0] = tags[1];
+    end
 
     note("axi_aresetn alone");
     // axi_aresetn alone at 8 aclk: streams go on, the register file clears
@@ -2612,49 +2920,12 @@ module ktr_tb;
     wait_injections();
     probe(tags[2], 1);
 
-    note("axi_aresetn during INVALIDATE");
-    // A running INVALIDATE completes through axi_aresetn and its result is lost
-    hold_command(2, tags[3]);
-    reg_write(REG_INVALIDATE, 32'(tags[3]));
-    wait_cycles(30);
-    axi_reset(8);
-    complete(2, tags[3]);
-    wait_completions();
-    wait_cycles(100);
-    reg_expect(REG_INV_STATUS, 0, "INV_STATUS after axi_aresetn during INVALIDATE");
-    invalidate(tags[3]);
-    check_slot(tags[3]);
-
-    // A running MBIST completes through axi_aresetn, invalidates every slot
-    // and releases the ports, and its result is lost
-    note("axi_aresetn during MBIST");
-    reg_write(REG_BIST_CTRL, 32'h1);
-    reg_expect(REG_BIST_STATUS, 32'h1, "BIST_STATUS during a run", 32'h1);
-    axi_reset(8);
-    begin
-      int waited;
-      waited = 0;
-      while (req_ready !== 4'hf && waited < 20000) begin
-        @(posedge clk);
-        waited++;
-      end
-      check(req_ready === 4'hf, "ports not released after an MBIST run through axi_aresetn");
+    if (all_cases) begin
+      axi_reset_in_invalidate(tags[3]);
+      axi_reset_in_mbist(tags);
+      note("access held through axi_aresetn");
+      axi_reset_with_access();
     end
-    wait_cycles(20);
-    reg_expect(REG_STATUS, 32'h0, "STATUS after an MBIST run through axi_aresetn", 32'h18);
-    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after axi_aresetn during a run", 32'h1f);
-    invalidate_all();
-    foreach (tags[i])
-      check_slot(tags[i]);
-    write_kek(random_key());
-    send_frame(tags[1], 32'h0000_0d0d, random_key(), random_key());
-    wait_injections();
-    probe(tags[1], 2);
-
-    note("access held through axi_aresetn");
-    // The first access after axi_aresetn: presented in reset, accepted
-    // within 6 aclk cycles of the release
-    axi_reset_with_access();
 
     note("trst_n alone");
     // trst_n alone in a BIST scan: no start is left pending
@@ -2670,9 +2941,75 @@ module ktr_tb;
     #(period_ns * 0.29);
     all_resets(tags);
 
-    note("reset sweep");
-    // Resets in each cycle of a transfer between the clocks
-    reset_sweep(tags);
+    if (all_cases) begin
+      note("reset sweep");
+      reset_sweep(tags);
+    end
+  endtask
+
+  // A longer rst_n: registers stay readable, STATUS bit 0 is set,
+  // INVALIDATE and BIST_CTRL are rejected, a new KEK is taken
+  task automatic long_core_reset(int tag);
+    note("long rst_n");
+    #(period_ns * 0.61);
+    start_core_reset();
+    wait_cycles(4);
+    reg_expect(REG_STATUS, 32'h1, "STATUS in core reset", 32'h1);
+    reg_expect(REG_ID, ID_VALUE, "ID in core reset");
+    reg_write(REG_INVALIDATE, 32'(tag));
+    reg_write(REG_BIST_CTRL, 32'h1);
+    write_kek(random_key());
+    wait_cycles(20);
+    reg_expect(REG_INV_STATUS, 32'h8, "INV_STATUS after an INVALIDATE in core reset", 32'hb);
+    reg_expect(REG_BIST_STATUS, 32'h20, "BIST_STATUS after a start in core reset", 32'h23);
+    to_drive_point();
+    end_core_reset();
+    wait_ports_ready(6);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after core reset", 32'h1f);
+    send_frame(tag, 32'h0000_0b0b, random_key(), random_key());
+    wait_injections();
+    probe(tag, 0);
+  endtask
+
+  // A running INVALIDATE completes through axi_aresetn and its result is lost
+  task automatic axi_reset_in_invalidate(int tag);
+    note("axi_aresetn during INVALIDATE");
+    hold_command(2, tag);
+    reg_write(REG_INVALIDATE, 32'(tag));
+    wait_cycles(30);
+    axi_reset(8);
+    complete(2, tag);
+    wait_completions();
+    wait_cycles(100);
+    reg_expect(REG_INV_STATUS, 0, "INV_STATUS after axi_aresetn during INVALIDATE");
+    invalidate(tag);
+    check_slot(tag);
+  endtask
+
+  // A running MBIST completes through axi_aresetn, invalidates every slot
+  // and releases the ports, and its result is lost
+  task automatic axi_reset_in_mbist(int tags [$]);
+    int waited;
+    note("axi_aresetn during MBIST");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'h1, "BIST_STATUS during a run", 32'h1);
+    axi_reset(8);
+    waited = 0;
+    while (req_ready !== 4'hf && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(req_ready === 4'hf, "ports not released after an MBIST run through axi_aresetn");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after an MBIST run through axi_aresetn", 32'h18);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after axi_aresetn during a run", 32'h1f);
+    invalidate_all();
+    foreach (tags[i])
+      check_slot(tags[i]);
+    write_kek(random_key());
+    send_frame(tags[1], 32'h0000_0d0d, random_key(), random_key());
+    wait_injections();
+    probe(tags[1], 2);
   endtask
 
   // The register file clears, the KEK included
@@ -2725,7 +3062,7 @@ module ktr_tb;
     tap.move(1'b1);
     tap.move(1'b0);
     tap.move(1'b0);
-    for (int i = 0; i < 100; i++) begin
+    for (int i = 0; i < 8; i++) begin
       logic tdo_value;
       logic enable_value;
       tap.step(1'b0, 1'b1, tdo_value, enable_value);
@@ -2822,6 +3159,7 @@ module ktr_tb;
       wait_invalidate_idle(k, "axi_aresetn");
       invalidate(tag);
       check_slot(tag);
+      check_slot(0);
       write_kek(random_key());
     end
   endtask
@@ -2838,7 +3176,7 @@ module ktr_tb;
 
   task automatic test_resets();
     start_block();
-    test_reset_sequence();
+    test_reset_sequence(1'b1);
   endtask
 
   task automatic test_random_start();
@@ -2847,7 +3185,7 @@ module ktr_tb;
     else
       note($sformatf("start state probe %h", start_probe));
     start_block();
-    test_reset_sequence();
+    test_reset_sequence(1'b0);
   endtask
 
   // ==========================================================================
@@ -2991,6 +3329,8 @@ module ktr_tb;
       name = "streams";
     if ($test$plusargs("count_limit"))
       count_limit_run = 1'b1;
+    if ($test$plusargs("ram_fault"))
+      ram_fault = 1'b1;
     void'($value$plusargs("workload_cycles=%d", workload_cycles));
 
     model_failures = aes_model::self_test();

@@ -13,6 +13,38 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // Fault injection
+  // With +ram_fault, bit 0 of two words reads as 1 in every macro. The
+  // words depend on the bank (u_bankB in the instance path), so that the
+  // first failing addresses differ from bank to bank.
+  localparam int FAULT_FIRST  = 16;
+  localparam int FAULT_SECOND = 200;
+
+  bit       faulty = 1'b0;
+  bit [7:0] fault_first;
+  bit [7:0] fault_second;
+
+  function automatic int bank_in_path(string path);
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_bank" && path[i + 6] >= "0" && path[i + 6] <= "9")
+        return path[i + 6] - "0";
+    return -1;
+  endfunction
+
+  initial begin
+    int bank;
+    bank = bank_in_path($sformatf("%m"));
+    if ($test$plusargs("ram_fault") && bank >= 0) begin
+      faulty       = 1'b1;
+      fault_first  = 8'(FAULT_FIRST + 2 * bank);
+      fault_second = 8'(FAULT_SECOND + 2 * bank);
+    end
+  end
+
+  function automatic logic [127:0] stuck(logic [7:0] addr);
+    return {127'h0, faulty && (addr == fault_first || addr == fault_second)};
+  endfunction
+
   // A write replaces the word and the read port returns the old one. An
   // unknown address or write enable spoils the whole array, and a cycle
   // without ce_in leaves the output unknown, as in the kit's view.
@@ -25,7 +57,7 @@ module fakeram_256x128 (
       end else begin
         if (we_in)
           mem[addr_in] <= wd_in;
-        rd_out <= mem[addr_in];
+        rd_out <= mem[addr_in] | stuck(addr_in);
       end
     end else begin
       rd_out <= 'x;
