@@ -162,7 +162,9 @@ A bank takes lookups                            At most one lookup or replay per
 A replay and a new lookup                       A pending replay is granted before any new
                                                 lookup on its bank or on its requester,
                                                 from the cycle in which the crossbar
-                                                samples ``rpl_valid``.
+                                                samples ``rpl_valid``. Replays of
+                                                several banks are granted one at a
+                                                time, oldest first.
                                                 Between a replay and a new lookup of the
                                                 same slot on another requester the order is
                                                 free.
@@ -332,7 +334,12 @@ the lookup pipelines, wait queues, unwrap and replacement logic are empty,
 ``bist_mode`` is set and March C- runs on all 8M macros at 1.0 GHz. At the
 end every slot is invalid, its generation is advanced, BIST_STATUS bit 4 is
 set, ``bist_mode`` falls and the ports are released. Results hold until the
-next accepted start. Completions are accepted throughout.
+next accepted start. Completions are accepted throughout. BIST_STATUS,
+BIST_FAIL and BIST_ADDR and the TAP's BIST register show the same results,
+whichever master started the run.
+
+With ``scan_mode`` high the AXI4-Lite registers run on ``clk``, and the
+block's function is not defined.
 
 9. Resets
 =========
