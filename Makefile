@@ -296,7 +296,45 @@ pictures: $(IMAGES)/ktr_bank_placed.png $(IMAGES)/ktr_top_placed.png
 # Testbench and layout checks
 # ============================================================================
 
-include tb/bench.mk tools/sim.mk scripts/check_floorplan.mk
+include tb/bench.mk tools/sim.mk scripts/check_floorplan.mk model/model.mk
+-include flow/bank.mk flow/top.mk scripts/checks.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_OUT = $(BUILD)/ci
+
+# Bench, design rules and mutants on the RTL
+ci-function:
+	signoff run signoff/ktr_top.toml --only lock,design,bench,mutants -j 12 --out $(CI_OUT)/top-function
+
+# Constraints and taps of both placed levels
+ci-early: place-bank views-bank place-top
+	signoff run signoff/ktr_bank.toml --early $(BANK_DIR)/place/ktr_bank.def --out $(CI_OUT)/bank-early
+	signoff run signoff/ktr_top.toml --early $(TOP_DIR)/place/ktr_top.def --out $(CI_OUT)/top-early
+
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+
+.PHONY: ci ci-function ci-early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels from the RTL to GDS with the sign-off command, then the own
+# checks; every failure here is open work
+signoff:
+	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k checks
+
+.PHONY: signoff
 
 # ============================================================================
 # Housekeeping
