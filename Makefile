@@ -131,11 +131,6 @@ $(BANK_DIR)/place/scan_chains.txt: $(BANK_DIR)/place/global.odb
 
 place-bank: $(BANK_DIR)/place/ktr_bank.def
 
-# The clock tree is the next stage, outside the placed hand-off.
-$(eval $(call bank_stage,cts,flow/ktr_bank/cts.tcl,$(BANK_DIR)/place/detail.odb $(BANK_SDC)))
-
-cts-bank: $(BANK_DIR)/place/cts.odb
-
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -188,7 +183,7 @@ equiv-bank: $(EQ_DIR)/job.yaml
 	  || { tail -5 $(EQ_DIR)/run.log; exit 1; }
 	@$(EQUIV_VERDICT) $(EQ_DIR)/run.log
 
-.PHONY: synth-bank place-bank cts-bank views-bank equiv-bank
+.PHONY: synth-bank place-bank views-bank equiv-bank
 
 # ============================================================================
 # Top level

@@ -60,10 +60,10 @@
       "+test=inject",
       "+test=replace",
       "+test=axi",
-      "+test=tap",
+      "+test=tap +ram_fault",
       "+test=mbist",
       "+test=resets",
-      "+test=random_start",
+      "+test=random_start +verilator+rand+reset+2",
       "+test=workload"
     ]
   },
