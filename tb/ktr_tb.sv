@@ -1336,6 +1336,23 @@ module ktr_tb;
     reg_expect(REG_ERR_RELEASE, expected_release, "ERR_RELEASE after releases around lookups");
     ids.delete();
 
+    // A lookup of a slot without a key and a release of a held slot of the
+    // same bank near the same cycle, on every bank. The error leaves its own
+    // count at zero, and the release takes the other count to zero.
+    for (int b = 0; b < BANKS; b++)
+      for (int offset = 0; offset <= 6; offset++) begin
+        hold_command(3, tags[b]);
+        to_drive_point();
+        id = lookup(0, bank_tag(b, 2), 32'h0, 1'b0, 6);
+        lookups[ring(id)].auto_complete = 1'b0;
+        complete(2, tags[b], offset);
+        wait_lookup(id);
+        wait_completions();
+        check_slot(bank_tag(b, 2));
+        check_slot(tags[b]);
+      end
+    reg_expect(REG_ERR_RELEASE, expected_release, "ERR_RELEASE after lookups and releases of two slots");
+
     // One requester to two banks back to back: no gap between the streams
     for (int p = 0; p < 4; p++) begin
       first  = lookup(p, tags[p], slot[tags[p]].nsid, 1'b0);
