@@ -16,3 +16,28 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-25,ktr_top,48,detailed placement,0.002,0.000,0.029,0,,6297,45134,2026-12-25-top-band-and-timing
 2026-12-25,ktr_top,48,detailed placement,0.000,0.000,0.026,,,6341,45163,2026-12-25-top-band-and-timing
 2026-12-25,ktr_top,48,detailed placement,-0.014,-0.706,0.025,2,,6327,45331,2026-12-25-top-band-and-timing
+2026-12-25,ktr_bank,48,clock tree,0.045,0.000,0.009,,,3373,18723,2026-12-25-bank-route-signoff
+2026-12-25,ktr_bank,48,detailed route,0.049,0.000,0.011,0,0,3478,19736,2026-12-25-bank-route-signoff
+2026-12-25,ktr_bank,48,sign-off first layout,-0.257,-1.759,-0.013,0,,3487,19708,2026-12-25-bank-route-signoff
+2026-12-25,ktr_bank,48,sign-off slack only,-0.274,-2.006,0.011,0,,3478,19736,2026-12-25-bank-route-signoff
+2026-12-25,ktr_bank,48,synthesis,,,,,,2416,14729,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_bank,48,global placement,0.050,0.000,0.020,,,3161,16871,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_bank,48,detailed placement,0.093,0.000,0.020,1,,3150,16848,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_top,48,detailed placement,0.000,0.000,0.003,6,,6292,44955,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_top,48,detailed placement,0.000,0.000,0.024,2,,6274,44268,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_top,48,detailed placement,-0.011,-0.285,0.004,442,,6386,45546,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_top,48,detailed placement,-0.018,-0.111,0.027,1,,6491,46861,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_top,48,detailed placement,0.044,0.000,0.026,637,,6371,45697,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_top,48,detailed placement,0.000,0.000,0.010,2,,6448,46540,2026-12-25-top-replay-keyexp-gates
+2026-12-25,ktr_bank,48,sign-off whole,-0.274,-2.006,0.011,0,0,3478,19736,2026-12-25-bank-route-signoff
+2026-12-25,ktr_top,48,clock tree,-0.112,-83.759,0.010,,,6676,49132,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,global route repaired,-0.096,-48.197,0.002,,,8104,61839,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,clock tree,-0.049,-6.722,0.005,,,6808,49352,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,global route repaired,-0.297,-253.287,0.003,,,8359,62819,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,clock tree,-0.061,-21.609,0.005,,,7802,57999,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,clock tree,-0.152,-103.660,0.004,,,7407,53748,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,global route repaired,-0.356,-375.301,-0.003,,98389,7974,62559,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,global route repaired,-0.328,-323.921,-0.012,13,,8157,65398,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,global route,-0.135,-83.218,-0.001,0,,7407,53748,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,detailed route,,,,0,1465,7407,53748,2026-12-25-top-clock-and-route
+2026-12-25,ktr_top,48,sign-off func only,-1.108,-99.877,-0.099,0,1465,7407,53748,2026-12-25-top-clock-and-route

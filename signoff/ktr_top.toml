@@ -89,8 +89,13 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "each top segment ends on a lockup latch on the top clock, so that the first flop of u_bank0 holds"
+names  = ["scan_lockup_top_*", "scan_lockup_axi_*"]
+reason = "lockup latches where a chain crosses between clock trees: each top segment ends on one on the top clock, so that the first flop of u_bank0 holds, and one more stands where a segment passes from the AXI4-Lite tree to the core tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_tail_*"]
+reason = "each block chain ends on a top flop beside its scan_out port, whose D is tied low by scan_tail_tie, so that it starts no functional path from u_bank7; with scan_en low it holds a constant, and it shifts the chain in the scan modes"
 
 [[macro]]
 name = "ktr_bank"
@@ -106,6 +111,115 @@ model = ["tb/models/fakeram_256x128.sv"]
 # Power
 # ----------------------------------------------------------------------------
 
-# Bump sources on the 50 um pitch are added once the M9 grid exists.
+# Bumps stand on a 50 um pitch, VDD and VSS in a checkerboard, each 16 um
+# pad over one VDD and one VSS strap of M9. Each bump feeds its own net's
+# strap at three points under the pad. The columns start at x = 7.68 um,
+# between the first pair of straps, and the rows at y = 16 um.
 [power]
 workload = "test=workload"
+sources.VDD = [
+    ["M9", 9.28, 10.0], ["M9", 9.28, 16.0], ["M9", 9.28, 22.0],
+    ["M9", 9.28, 110.0], ["M9", 9.28, 116.0], ["M9", 9.28, 122.0],
+    ["M9", 9.28, 210.0], ["M9", 9.28, 216.0], ["M9", 9.28, 222.0],
+    ["M9", 59.28, 60.0], ["M9", 59.28, 66.0], ["M9", 59.28, 72.0],
+    ["M9", 59.28, 160.0], ["M9", 59.28, 166.0], ["M9", 59.28, 172.0],
+    ["M9", 59.28, 260.0], ["M9", 59.28, 266.0], ["M9", 59.28, 272.0],
+    ["M9", 109.28, 10.0], ["M9", 109.28, 16.0], ["M9", 109.28, 22.0],
+    ["M9", 109.28, 110.0], ["M9", 109.28, 116.0], ["M9", 109.28, 122.0],
+    ["M9", 109.28, 210.0], ["M9", 109.28, 216.0], ["M9", 109.28, 222.0],
+    ["M9", 159.28, 60.0], ["M9", 159.28, 66.0], ["M9", 159.28, 72.0],
+    ["M9", 159.28, 160.0], ["M9", 159.28, 166.0], ["M9", 159.28, 172.0],
+    ["M9", 159.28, 260.0], ["M9", 159.28, 266.0], ["M9", 159.28, 272.0],
+    ["M9", 209.28, 10.0], ["M9", 209.28, 16.0], ["M9", 209.28, 22.0],
+    ["M9", 209.28, 110.0], ["M9", 209.28, 116.0], ["M9", 209.28, 122.0],
+    ["M9", 209.28, 210.0], ["M9", 209.28, 216.0], ["M9", 209.28, 222.0],
+    ["M9", 259.28, 60.0], ["M9", 259.28, 66.0], ["M9", 259.28, 72.0],
+    ["M9", 259.28, 160.0], ["M9", 259.28, 166.0], ["M9", 259.28, 172.0],
+    ["M9", 259.28, 260.0], ["M9", 259.28, 266.0], ["M9", 259.28, 272.0],
+    ["M9", 309.28, 10.0], ["M9", 309.28, 16.0], ["M9", 309.28, 22.0],
+    ["M9", 309.28, 110.0], ["M9", 309.28, 116.0], ["M9", 309.28, 122.0],
+    ["M9", 309.28, 210.0], ["M9", 309.28, 216.0], ["M9", 309.28, 222.0],
+    ["M9", 359.28, 60.0], ["M9", 359.28, 66.0], ["M9", 359.28, 72.0],
+    ["M9", 359.28, 160.0], ["M9", 359.28, 166.0], ["M9", 359.28, 172.0],
+    ["M9", 359.28, 260.0], ["M9", 359.28, 266.0], ["M9", 359.28, 272.0],
+    ["M9", 409.28, 10.0], ["M9", 409.28, 16.0], ["M9", 409.28, 22.0],
+    ["M9", 409.28, 110.0], ["M9", 409.28, 116.0], ["M9", 409.28, 122.0],
+    ["M9", 409.28, 210.0], ["M9", 409.28, 216.0], ["M9", 409.28, 222.0],
+    ["M9", 459.28, 60.0], ["M9", 459.28, 66.0], ["M9", 459.28, 72.0],
+    ["M9", 459.28, 160.0], ["M9", 459.28, 166.0], ["M9", 459.28, 172.0],
+    ["M9", 459.28, 260.0], ["M9", 459.28, 266.0], ["M9", 459.28, 272.0],
+    ["M9", 509.28, 10.0], ["M9", 509.28, 16.0], ["M9", 509.28, 22.0],
+    ["M9", 509.28, 110.0], ["M9", 509.28, 116.0], ["M9", 509.28, 122.0],
+    ["M9", 509.28, 210.0], ["M9", 509.28, 216.0], ["M9", 509.28, 222.0],
+    ["M9", 559.28, 60.0], ["M9", 559.28, 66.0], ["M9", 559.28, 72.0],
+    ["M9", 559.28, 160.0], ["M9", 559.28, 166.0], ["M9", 559.28, 172.0],
+    ["M9", 559.28, 260.0], ["M9", 559.28, 266.0], ["M9", 559.28, 272.0],
+    ["M9", 609.28, 10.0], ["M9", 609.28, 16.0], ["M9", 609.28, 22.0],
+    ["M9", 609.28, 110.0], ["M9", 609.28, 116.0], ["M9", 609.28, 122.0],
+    ["M9", 609.28, 210.0], ["M9", 609.28, 216.0], ["M9", 609.28, 222.0],
+    ["M9", 659.28, 60.0], ["M9", 659.28, 66.0], ["M9", 659.28, 72.0],
+    ["M9", 659.28, 160.0], ["M9", 659.28, 166.0], ["M9", 659.28, 172.0],
+    ["M9", 659.28, 260.0], ["M9", 659.28, 266.0], ["M9", 659.28, 272.0],
+    ["M9", 709.28, 10.0], ["M9", 709.28, 16.0], ["M9", 709.28, 22.0],
+    ["M9", 709.28, 110.0], ["M9", 709.28, 116.0], ["M9", 709.28, 122.0],
+    ["M9", 709.28, 210.0], ["M9", 709.28, 216.0], ["M9", 709.28, 222.0],
+    ["M9", 759.28, 60.0], ["M9", 759.28, 66.0], ["M9", 759.28, 72.0],
+    ["M9", 759.28, 160.0], ["M9", 759.28, 166.0], ["M9", 759.28, 172.0],
+    ["M9", 759.28, 260.0], ["M9", 759.28, 266.0], ["M9", 759.28, 272.0],
+    ["M9", 809.28, 10.0], ["M9", 809.28, 16.0], ["M9", 809.28, 22.0],
+    ["M9", 809.28, 110.0], ["M9", 809.28, 116.0], ["M9", 809.28, 122.0],
+    ["M9", 809.28, 210.0], ["M9", 809.28, 216.0], ["M9", 809.28, 222.0],
+]
+sources.VSS = [
+    ["M9", 6.08, 60.0], ["M9", 6.08, 66.0], ["M9", 6.08, 72.0],
+    ["M9", 6.08, 160.0], ["M9", 6.08, 166.0], ["M9", 6.08, 172.0],
+    ["M9", 6.08, 260.0], ["M9", 6.08, 266.0], ["M9", 6.08, 272.0],
+    ["M9", 56.08, 10.0], ["M9", 56.08, 16.0], ["M9", 56.08, 22.0],
+    ["M9", 56.08, 110.0], ["M9", 56.08, 116.0], ["M9", 56.08, 122.0],
+    ["M9", 56.08, 210.0], ["M9", 56.08, 216.0], ["M9", 56.08, 222.0],
+    ["M9", 106.08, 60.0], ["M9", 106.08, 66.0], ["M9", 106.08, 72.0],
+    ["M9", 106.08, 160.0], ["M9", 106.08, 166.0], ["M9", 106.08, 172.0],
+    ["M9", 106.08, 260.0], ["M9", 106.08, 266.0], ["M9", 106.08, 272.0],
+    ["M9", 156.08, 10.0], ["M9", 156.08, 16.0], ["M9", 156.08, 22.0],
+    ["M9", 156.08, 110.0], ["M9", 156.08, 116.0], ["M9", 156.08, 122.0],
+    ["M9", 156.08, 210.0], ["M9", 156.08, 216.0], ["M9", 156.08, 222.0],
+    ["M9", 206.08, 60.0], ["M9", 206.08, 66.0], ["M9", 206.08, 72.0],
+    ["M9", 206.08, 160.0], ["M9", 206.08, 166.0], ["M9", 206.08, 172.0],
+    ["M9", 206.08, 260.0], ["M9", 206.08, 266.0], ["M9", 206.08, 272.0],
+    ["M9", 256.08, 10.0], ["M9", 256.08, 16.0], ["M9", 256.08, 22.0],
+    ["M9", 256.08, 110.0], ["M9", 256.08, 116.0], ["M9", 256.08, 122.0],
+    ["M9", 256.08, 210.0], ["M9", 256.08, 216.0], ["M9", 256.08, 222.0],
+    ["M9", 306.08, 60.0], ["M9", 306.08, 66.0], ["M9", 306.08, 72.0],
+    ["M9", 306.08, 160.0], ["M9", 306.08, 166.0], ["M9", 306.08, 172.0],
+    ["M9", 306.08, 260.0], ["M9", 306.08, 266.0], ["M9", 306.08, 272.0],
+    ["M9", 356.08, 10.0], ["M9", 356.08, 16.0], ["M9", 356.08, 22.0],
+    ["M9", 356.08, 110.0], ["M9", 356.08, 116.0], ["M9", 356.08, 122.0],
+    ["M9", 356.08, 210.0], ["M9", 356.08, 216.0], ["M9", 356.08, 222.0],
+    ["M9", 406.08, 60.0], ["M9", 406.08, 66.0], ["M9", 406.08, 72.0],
+    ["M9", 406.08, 160.0], ["M9", 406.08, 166.0], ["M9", 406.08, 172.0],
+    ["M9", 406.08, 260.0], ["M9", 406.08, 266.0], ["M9", 406.08, 272.0],
+    ["M9", 456.08, 10.0], ["M9", 456.08, 16.0], ["M9", 456.08, 22.0],
+    ["M9", 456.08, 110.0], ["M9", 456.08, 116.0], ["M9", 456.08, 122.0],
+    ["M9", 456.08, 210.0], ["M9", 456.08, 216.0], ["M9", 456.08, 222.0],
+    ["M9", 506.08, 60.0], ["M9", 506.08, 66.0], ["M9", 506.08, 72.0],
+    ["M9", 506.08, 160.0], ["M9", 506.08, 166.0], ["M9", 506.08, 172.0],
+    ["M9", 506.08, 260.0], ["M9", 506.08, 266.0], ["M9", 506.08, 272.0],
+    ["M9", 556.08, 10.0], ["M9", 556.08, 16.0], ["M9", 556.08, 22.0],
+    ["M9", 556.08, 110.0], ["M9", 556.08, 116.0], ["M9", 556.08, 122.0],
+    ["M9", 556.08, 210.0], ["M9", 556.08, 216.0], ["M9", 556.08, 222.0],
+    ["M9", 606.08, 60.0], ["M9", 606.08, 66.0], ["M9", 606.08, 72.0],
+    ["M9", 606.08, 160.0], ["M9", 606.08, 166.0], ["M9", 606.08, 172.0],
+    ["M9", 606.08, 260.0], ["M9", 606.08, 266.0], ["M9", 606.08, 272.0],
+    ["M9", 656.08, 10.0], ["M9", 656.08, 16.0], ["M9", 656.08, 22.0],
+    ["M9", 656.08, 110.0], ["M9", 656.08, 116.0], ["M9", 656.08, 122.0],
+    ["M9", 656.08, 210.0], ["M9", 656.08, 216.0], ["M9", 656.08, 222.0],
+    ["M9", 706.08, 60.0], ["M9", 706.08, 66.0], ["M9", 706.08, 72.0],
+    ["M9", 706.08, 160.0], ["M9", 706.08, 166.0], ["M9", 706.08, 172.0],
+    ["M9", 706.08, 260.0], ["M9", 706.08, 266.0], ["M9", 706.08, 272.0],
+    ["M9", 756.08, 10.0], ["M9", 756.08, 16.0], ["M9", 756.08, 22.0],
+    ["M9", 756.08, 110.0], ["M9", 756.08, 116.0], ["M9", 756.08, 122.0],
+    ["M9", 756.08, 210.0], ["M9", 756.08, 216.0], ["M9", 756.08, 222.0],
+    ["M9", 806.08, 60.0], ["M9", 806.08, 66.0], ["M9", 806.08, 72.0],
+    ["M9", 806.08, 160.0], ["M9", 806.08, 166.0], ["M9", 806.08, 172.0],
+    ["M9", 806.08, 260.0], ["M9", 806.08, 266.0], ["M9", 806.08, 272.0],
+]

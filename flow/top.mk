@@ -1,0 +1,104 @@
+# ============================================================================
+# top.mk : ktr_top clock tree, routing, GDS and sign-off
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# The partition views that the late stages time against. The routed ones
+# replace the placed ones in this folder once the partition is routed.
+TOP_BANK_VIEWS ?= $(BANK_DIR)/views
+TOP_BANK_GDS   ?= $(BANK_DIR)/final/ktr_bank.gds
+TOP_THREADS    ?= 4
+
+TOP_LATE_FLOW = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/corners.tcl \
+                flow/lib/figures.tcl flow/lib/partitions.tcl
+TOP_LATE_VIEWS = $(TOP_BANK_VIEWS)/ktr_bank.lef $(TOP_BANK_VIEWS)/ktr_bank_ss.lib \
+                 $(TOP_BANK_VIEWS)/ktr_bank_ff.lib
+TOP_LATE_LIBS = $(CELL_LEFS) $(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE)
+
+top_late_env = $(top_env) CELL_LIBS='$(call cell_libs,SS)' FAST_LIBS='$(call cell_libs,FF)' \
+  MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' MACRO_LIBS='$(TOP_BANK_VIEWS)/ktr_bank_ss.lib' \
+  FAST_MACRO_LIBS='$(TOP_BANK_VIEWS)/ktr_bank_ff.lib' NETLIST=$(TOP_DIR)/synth/ktr_top.v
+
+# A whole run by default; TOP_SIGNOFF_ONLY narrows it to some checks, such
+# as slack,electrical,clocks,routing,placement,grid between layouts.
+TOP_SIGNOFF       = signoff/ktr_top.toml
+TOP_SIGNOFF_ONLY ?=
+TOP_SIGNOFF_OUT  ?=
+
+# ----------------------------------------------------------------------------
+# Stages behind placement
+# ----------------------------------------------------------------------------
+
+# $(1) stage, $(2) script, $(3) folder, $(4) input database, $(5) other
+# inputs. Each stage reads the database of the one before and saves its own.
+define top_late_stage
+$(TOP_DIR)/$(3)/$(1).key: FORCE $(4) $(5)
+	$$(call stamp,$(4) $(5) $(2) $(TOP_LATE_FLOW) $(TOP_LATE_VIEWS),$(TOP_LATE_LIBS))
+
+$(TOP_DIR)/$(3)/$(1).odb: $(TOP_DIR)/$(3)/$(1).key
+	@mkdir -p $$(@D)
+	@echo "ktr_top $(1)"
+	@$(top_late_env) STAGE_DIR=$(TOP_DIR)/$(3) INPUT_DB=$(4) \
+	  $$(call LAYOUT,$(2),$(TOP_DIR)/$(3)/$(1).log) > /dev/null \
+	  || { tail -25 $(TOP_DIR)/$(3)/$(1).log; exit 1; }
+	@grep -h '^\($(1)\|clock\|route\|eco\|finish\):' $(TOP_DIR)/$(3)/$(1).log || true
+endef
+
+$(eval $(call top_late_stage,cts,flow/ktr_top/cts.tcl,cts,$(TOP_DIR)/place/detail.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
+$(eval $(call top_late_stage,route,flow/ktr_top/route.tcl,route,$(TOP_DIR)/cts/cts.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
+$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco,$(TOP_DIR)/route/route.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
+# Fill goes on the ECO's database, or on the routed one where no ECO ran.
+TOP_FINISH_FROM ?= $(TOP_DIR)/eco/eco.odb
+
+$(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),))
+
+# The layout tool takes the thread count from THREADS.
+$(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \
+  $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
+
+$(TOP_DIR)/final/ktr_top.def: $(TOP_DIR)/final/ktr_top.odb
+	@test -f $@
+
+cts-top: $(TOP_DIR)/cts/cts.odb
+route-top: $(TOP_DIR)/route/route.odb
+eco-top: $(TOP_DIR)/eco/eco.odb
+finish-top: $(TOP_DIR)/final/ktr_top.def
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The partitions are merged from their own GDS. The streamer finds its LEFs
+# relative to the DEF, so the technology file is written beside it.
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LYT      = $(TOP_DIR)/final/ktr_top.lyt
+
+$(TOP_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) $(TOP_BANK_VIEWS)/ktr_bank.lef --reference-dir $(@D)
+
+$(TOP_DIR)/final/ktr_top.gds: $(TOP_DIR)/final/ktr_top.def $(TOP_LYT) $(TOP_BANK_GDS)
+	@echo "ktr_top GDS"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ktr_top \
+	  -rd in_def=$< -rd in_files='$(TOP_CELL_GDS) $(TOP_BANK_GDS)' -rd seal_file= \
+	  -rd config_file= -rd out_file=$@ -rd tech_file=$(TOP_LYT) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_DIR)/final/gds.log 2>&1 || { tail -20 $(TOP_DIR)/final/gds.log; exit 1; }
+
+gds-top: $(TOP_DIR)/final/ktr_top.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# A whole run of the top needs most of the machine's memory, so it never
+# runs beside another whole run.
+signoff-top: $(TOP_DIR)/final/ktr_top.def $(TOP_DIR)/final/ktr_top.gds
+	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) -D bank_views=$(TOP_BANK_VIEWS) \
+	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) $(if $(TOP_SIGNOFF_OUT),--out $(TOP_SIGNOFF_OUT))
+
+.PHONY: cts-top route-top eco-top finish-top gds-top signoff-top
