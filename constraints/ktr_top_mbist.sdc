@@ -17,3 +17,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins u_bist_mode_buf/Y]
 
 source $constraints/ktr_top_common.tcl
+
+# Scan paths
+# scan_en is held at 0, so no scan flop takes its SI pin, and the scan
+# ports and the links into and out of the partitions carry nothing at this
+# speed. The rtl check proves the netlist equal to the RTL with scan_en at
+# 0. Their setup is judged in shift mode, and their hold stays checked
+# here. Links launched on aclk keep their bound as a clock crossing.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -from [get_clocks clk] -to [get_pins u_bank*/scan_in*]
+set_false_path -setup -through [get_pins u_bank*/scan_out*]

@@ -203,8 +203,12 @@ the top's reset synchronizer drives it from a register.
 6. Exceptions
 =============
 
-Neither level has a false path or multicycle path inside one clock, a clock
-group or a disabled arc. The exceptions are listed below.
+Neither level has a multicycle path, a clock group or a disabled arc. The
+only false paths inside one clock are the scan paths' setup checks outside
+shift mode. They rest on a proof: in those modes ``scan_en`` is held at 0,
+and sign-off's ``rtl`` check proves each level's netlist equal to the RTL
+with ``scan_en`` at 0, in which no scan input reaches a register. The
+exceptions are listed below.
 
 ==================== ======================================= =====================================
 Exception            Commands                                Reason
@@ -219,6 +223,13 @@ TAP crossings        ``set_max_delay 1000                    ``tck`` is asynchro
                      ways, in every mode                     the synchronized done flag, so each
                                                              path needs only a bound on its skew,
                                                              one core cycle, and no hold check
+Scan paths outside   ``set_false_path -setup`` from          No scan flop takes its SI pin while
+shift                ``scan_in`` and the top's ``scan_in``   ``scan_en`` is 0, so the scan ports
+                     ports, to ``scan_out``, from ``clk``    and the links between partitions
+                     into the partitions' ``scan_in`` pins   carry nothing at 1 GHz. Their setup
+                     and through their ``scan_out`` pins,    is timed in shift mode, and their
+                     in the func, capture and mbist modes    hold in every mode. Links launched
+                                                             on ``aclk`` keep their crossing bound
 Asynchronous resets  ``set_max_delay 1000                    Both are asserted with no clock at
                      -ignore_clock_latency`` and             the pin, ``rst_n`` into the core
                      ``set_false_path -hold`` from           reset synchronizer and ``trst_n``
