@@ -25,9 +25,37 @@ load_timing {scan_en}
 # Clock wires are estimated on M5, whose resistance is close to that of
 # the trunks on M5 to M7.
 set_wire_rc -clock -layer M5
+
+# Chain-end branch
+# Left to the tree builder, the chain-end flops above the north row shared
+# subtrees with the band's registers, and a buffer among them drove a band
+# leaf 220 um away across both partition rows (315 ps of slew). They get
+# one strong driver in the band below the middle channel, whose net the
+# tree builder takes as a tree of its own, and which is widened further
+# down.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tail_xs {}
+foreach inst [$block getInsts] {
+  if {[string match scan_tail_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend tail_xs [lindex [[$inst findITerm CLK] getAvgXY] 1]
+  }
+}
+set tail_x [expr {[tcl::mathfunc::max {*}$tail_xs] / 2 + [tcl::mathfunc::min {*}$tail_xs] / 2}]
+set tails [get_pins scan_tail_*/CLK]
+set band_top [tcl::mathfunc::min {*}[lmap macro [block_macros] {[$macro getBBox] yMin}]]
+set chain_end [insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins $tails \
+  -location [list [expr {double($tail_x) / $dbu}] [expr {double($band_top) / $dbu - 2.0}]] \
+  -buffer_name chain_end_clock -net_name chain_end_clock]
+
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 25 -max_slew 45 -max_sink_slew 50
+
+# The tree builder takes the branch driver as the root of a tree of its
+# own and moves it up among the flops, so it goes back to the band.
+[$block findInst [get_full_name $chain_end]] setLocation \
+  [expr {round($tail_x)}] [expr {$band_top - round(2.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Root buffers at the clock ports

@@ -107,15 +107,62 @@ proc balance_chain_ends {} {
   return $count
 }
 
+# Cells that repair left as they were are locked around legalization, so
+# that only new and resized cells move. Without it the first ECO moved
+# enough cells to reroute 6,795 nets, and the router stopped with 32,282
+# violations.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc lock_unchanged {masters status} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  return $count
+}
+
+# The router leaves a call once its count stops falling, and a further
+# call goes on from its wires, so it is called until clean or stuck.
+proc route_changes {} {
+  set last -1
+  for {set call 1} {$call <= 4} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+      -output_drc [stage_file eco drc.rpt] -verbose 1
+    set channel [open [stage_file eco drc.rpt]]
+    set left [regexp -all {violation type} [read $channel]]
+    close $channel
+    utl::info FLW 61 "ECO route call $call: $left violations"
+    if {$left == 0 || ($last >= 0 && $left >= $last)} {
+      break
+    }
+    set last $left
+  }
+}
+
 if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set original [net_pins]
 
   global_route -start_incremental
+  set masters [cell_masters]
   balance_chain_ends
-  repair_design
   repair_timing -setup -setup_margin 3
   repair_timing -hold -hold_margin 3
+  lock_unchanged $masters LOCKED
   detailed_placement
+  lock_unchanged $masters PLACED
   check_placement -verbose
 
   set block [ord::get_db_block]
@@ -133,8 +180,7 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   utl::info FLW 60 "$rerouted nets changed and are routed again"
 
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc [stage_file eco drc.rpt] -verbose 1
+  route_changes
 }
 
 # ----------------------------------------------------------------------------

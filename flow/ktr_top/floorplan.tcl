@@ -20,11 +20,13 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 
 # The partitions stand in two rows above a band that holds the top's own
-# logic. The band is sized for the top's cells, in their scan form, at a
-# low density, because the crossbar's wide buses need the tracks more than
-# the cells need the rows.
+# logic. Only M2, M4 and M6 run east-west at the top, and the partitions
+# block them, so every bus between the west end and the crossbar runs in
+# the band. At 62 um the global router found 3,335 nets across the east
+# edge of the injection region against 2,810 tracks, so the band is sized
+# for its tracks, not its cells, which fill about 6 % of it.
 set channel          10.0
-set band_utilization 0.09
+set band_height      100.0
 set margin           1.08
 set strip_rows       4
 
@@ -65,7 +67,7 @@ set step    [expr {floor(($partition_width + $channel) / $pitch) * $pitch}]
 set x0      $margin
 set x_start [expr {ceil($x0 / $pitch) * $pitch}]
 set core_width [expr {ceil(($x_start - $x0 + ($per_row - 1) * $step + $partition_width) / $site_width) * $site_width}]
-set band_height [expr {ceil($cell_area / $band_utilization / $core_width / $row_height) * $row_height}]
+set band_height [expr {ceil($band_height / $row_height) * $row_height}]
 set core_height [expr {$band_height + 2 * $partition_height + $channel + $strip_rows * $row_height}]
 utl::info FLW 51 [format "top cells %.0f um2, band %.2f um, core %.2f x %.2f um" \
   $cell_area $band_height $core_width $core_height]
@@ -94,9 +96,11 @@ for {set i 0} {$i < $count} {incr i} {
 }
 check_macros
 
-# The top's cells live in the band alone: rows above it go.
+# The top's cells live in the band alone: rows above it go. So does the
+# band's last row, whose rail on the partitions' edge shorted to their
+# obstructions on M1 and M2.
 foreach row [$block getRows] {
-  if {[microns [lindex [$row getOrigin] 1]] >= $band_top - 0.001} {
+  if {[microns [lindex [$row getOrigin] 1]] >= $band_top - $row_height - 0.001} {
     odb::dbRow_destroy $row
   }
 }

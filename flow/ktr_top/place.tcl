@@ -15,13 +15,18 @@ check_endpoints
 # it joins the other injection units at the west end, a band's length from
 # u_bank3 and u_bank7, so a region holds it near the middle of the
 # partitions' upd_data pins. The region ends 20 um short of the middle,
-# because the crossbar sits there and was pushed apart by a centred one,
-# and it is 80 um wide, because its flops piled up against the east edge
-# of a 60 um region and overflowed the tracks there. Pulled east, the
-# unwrap drags the frame buffer away from the injection ports, whose inputs
-# then miss, so a second region holds the buffer at the west end. Regions
-# are filled here, because the scan swap replaces the flops, and repair
-# buffers stay free.
+# because the crossbar sits there and was pushed apart by a centred one.
+# Pulled east, the unwrap drags the frame buffer away from the injection
+# ports, whose inputs then miss, so a second region holds the buffer at the
+# west end. Cells pile up against a region's east edge, and at 60 and 80 um
+# wide, and with the frame buffer's edge under the pins of u_bank0, those
+# piles left the router's worst spots, so both regions are 100 and 150 um
+# wide and their east edges stand clear of partition pins. Regions are
+# filled here, because the scan swap replaces the flops, and repair buffers
+# stay free. Legalization keeps every other cell out of a region, which put
+# the repeaters, lockup latches and clock drivers of u_bank0 and u_bank4
+# 130 um east of their pins, so the regions stop 20 um below the partitions
+# and leave that strip to them.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set core       [$block getCoreArea]
@@ -36,7 +41,7 @@ proc hold_in_band {name patterns x0 x1} {
   set left  [expr {[$core xMin] + round($x0 * $dbu / $site_width) * $site_width}]
   set right [expr {[$core xMin] + round($x1 * $dbu / $site_width) * $site_width}]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $left [$core yMin] $right $band_top
+  odb::dbBox_create $region $left [$core yMin] $right [expr {$band_top - round(20.0 * $dbu)}]
   set members 0
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
@@ -61,8 +66,8 @@ foreach partition $partitions {
 }
 set keyexp_centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2 \
   - double([$core xMin]) / $dbu}]
-hold_in_band keyexp {u_keyexp.* u_keyexp_gate.*} [expr {$keyexp_centre - 100}] [expr {$keyexp_centre - 20}]
-hold_in_band inject {u_inject.* u_inject_gate.*} 0 100
+hold_in_band keyexp {u_keyexp.* u_keyexp_gate.*} [expr {$keyexp_centre - 120}] [expr {$keyexp_centre - 20}]
+hold_in_band inject {u_inject.* u_inject_gate.*} 0 150
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -71,7 +76,9 @@ hold_in_band inject {u_inject.* u_inject_gate.*} 0 100
 # Port buffers
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density 0.50 -pad_left 1 -pad_right 1
+# The band is mostly empty, so a low target density spreads the cells
+# around the partition pins, where the router found more nets than tracks.
+global_placement -timing_driven -routability_driven -density 0.35 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -115,25 +122,64 @@ proc clock_root {flop} {
   }
 }
 
+set roots      {}
 set axi_flops  {}
 set core_flops {}
 foreach flop [scan_flops] {
-  if {[clock_root $flop] eq $axi_clock} {
+  set root [clock_root $flop]
+  dict set roots $flop $root
+  if {$root eq $axi_clock} {
     lappend axi_flops $flop
   } else {
     lappend core_flops $flop
   }
 }
-set band [expr {double([[$block getCoreArea] dy]) / [$block getDbUnitsPerMicron] / 16}]
-set ordered [concat [serpentine $axi_flops $band] [serpentine $core_flops $band]]
 
 set weights {}
-set total [llength $ordered]
+set total [expr {[llength $axi_flops] + [llength $core_flops]}]
 foreach length $bank_lengths {
   set weight [expr {[llength $partitions] * $length + 1}]
   lappend weights $weight
   incr total $weight
 }
+
+# Groups
+# Each top segment comes down the middle channel and runs west along the
+# band to u_bank0, so the flops are sorted by the detour that they add to
+# that way and cut into runs of the segment lengths. The runs are thin
+# strips along the band in the west and diagonal ones east of the channel.
+# The AXI4-Lite flops come first, nearest u_bank0 last, so that the one
+# left over ends the next chain and no chain changes clock trees twice.
+set first [$block findInst [[lindex $partitions 0] getName]]
+set last  [$block findInst [[lindex $partitions end] getName]]
+set entry_x 0.0
+set entry_y 0.0
+set exit_x  0.0
+set exit_y  0.0
+for {set n 0} {$n < $chains} {incr n} {
+  lassign [[$block findBTerm "scan_in\[$n\]"] getFirstPinLocation] ok x y
+  set entry_x [expr {$entry_x + double($x) / $chains}]
+  set entry_y [expr {$entry_y + double($y) / $chains}]
+  lassign [pin_point [$first findITerm "scan_in\[$n\]"]] x y
+  set exit_x [expr {$exit_x + double($x) / $chains}]
+  set exit_y [expr {$exit_y + double($y) / $chains}]
+}
+set direct [expr {abs($entry_x - $exit_x) + abs($entry_y - $exit_y)}]
+
+set axi_keyed {}
+foreach flop $axi_flops {
+  lassign [pin_point [$flop findITerm SI]] x y
+  lappend axi_keyed [list [expr {abs($x - $exit_x) + abs($y - $exit_y)}] [$flop getName] $flop]
+}
+set core_keyed {}
+foreach flop $core_flops {
+  lassign [pin_point [$flop findITerm SI]] x y
+  set detour [expr {abs($x - $entry_x) + abs($y - $entry_y) + abs($x - $exit_x) + abs($y - $exit_y) - $direct}]
+  lappend core_keyed [list $detour [$flop getName] $flop]
+}
+set ordered [concat \
+  [lmap item [lsort -real -decreasing -index 0 [lsort -index 1 $axi_keyed]] {lindex $item 2}] \
+  [lmap item [lsort -real -index 0 [lsort -index 1 $core_keyed]] {lindex $item 2}]]
 
 # The chain-end flops hold a tied-off D, so that they start no functional
 # path from the last partition.
@@ -142,8 +188,6 @@ set tail_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_tail_tie]
 set low [odb::dbNet_create $block scan_tail_low]
 [$tie findITerm L] connect $low
-set first [$block findInst [[lindex $partitions 0] getName]]
-set last  [$block findInst [[lindex $partitions end] getName]]
 set next 0
 set lengths {}
 for {set n 0} {$n < $chains} {incr n} {
@@ -153,13 +197,56 @@ for {set n 0} {$n < $chains} {incr n} {
   set members [lrange $ordered $next [expr {$next + $segment - 1}]]
   incr next $segment
 
-  # Top segment
-  set net [[$block findBTerm "scan_in\[$n\]"] getNet]
+  # Path order
+  # The buffers that placement put between scan_in[n] and u_bank0 stand at
+  # the west end, away from most groups, so they are removed and the
+  # segment starts at the port. In a group that holds both trees, the tree
+  # farther from u_bank0 goes first and ends next to the other's farthest
+  # flop.
   set entry [$first findITerm "scan_in\[$n\]"]
+  set old [$entry getNet]
+  remove_drivers $old
   $entry disconnect
+  if {![llength [$old getBTerms]]} {
+    odb::dbNet_destroy $old
+  }
+  set input [$block findBTerm "scan_in\[$n\]"]
+  set net [$input getNet]
+  lassign [$input getFirstPinLocation] ok x y
+  set start [list $x $y]
+  set end [pin_point $entry]
+  set trees {}
+  foreach flop $members {
+    dict lappend trees [dict get $roots $flop] $flop
+  }
+  set by_distance {}
+  dict for {root flops} $trees {
+    set keyed {}
+    foreach flop $flops {
+      lassign [pin_point [$flop findITerm SI]] x y
+      lappend keyed [list [expr {abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])}] $flop]
+    }
+    set keyed [lsort -real -decreasing -index 0 $keyed]
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $keyed {lindex $item 0}]] / [llength $keyed]}]
+    lappend by_distance [list $mean [lmap item $keyed {lindex $item 1}]]
+  }
+  set by_distance [lsort -real -decreasing -index 0 $by_distance]
+  set members {}
+  foreach group $by_distance following [lrange $by_distance 1 end] {
+    set flops [lindex $group 1]
+    set stop $end
+    if {$following ne ""} {
+      set stop [pin_point [[lindex $following 1 0] findITerm SI]]
+    }
+    set path [order_flops $flops $start $stop]
+    lappend members {*}$path
+    set start [pin_point [[lindex $path end] findITerm QN]]
+  }
+
+  # Top segment
   set domain {}
   foreach flop $members {
-    set root [clock_root $flop]
+    set root [dict get $roots $flop]
     if {$domain ne "" && $root ne $domain} {
       set link [odb::dbNet_create $block scan_link_axi_$n]
       set latch [lockup_latch scan_lockup_axi_$n $domain $net $link]

@@ -5,6 +5,7 @@
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/partitions.tcl
 
 read_libraries
 
@@ -19,6 +20,7 @@ proc open_stage {stage} {
     # Signals route up to M7, over the partitions on M7 alone; M8 and M9
     # carry the supply mesh.
     set_routing_layers -signal M2-M7 -clock M4-M7
+    top_layer_adjustments
   }
 
   # scan_mode also switches the AXI4-Lite domain to clk, so it stays held:

@@ -25,6 +25,15 @@ proc read_top_corner_libraries {} {
 proc open_top_layout {file} {
   read_db $file
   set_routing_layers -signal M2-M7 -clock M4-M7
+  top_layer_adjustments
+}
+
+# The global router takes a share of each layer's tracks off for pin access
+# and vias. Without it, the global route showed two full edges where the
+# detailed router met 35,000 violations at the partition pins.
+proc top_layer_adjustments {} {
+  set_global_routing_layer_adjustment M2-M3 0.40
+  set_global_routing_layer_adjustment M4-M7 0.25
 }
 
 # ----------------------------------------------------------------------------
@@ -306,6 +315,25 @@ proc balance_partitions {estimate} {
     # The buffers stand in the band below the pin, never in the north strip.
     set box [$pin getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double($band_top) / $dbu - 2.0}]]
+
+    # The tree builder clustered the west partitions' clock pins with
+    # registers 130 um east of them and left their drivers there, at a
+    # slew of 452 ps. A driver of this pin alone moves below it, and any
+    # other gets a buffer there.
+    set net [$pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] == 2 && [string match BUF* [[$driver getMaster] getName]]} {
+      $driver setLocation [$box xMin] [expr {$band_top - round(2.0 * $dbu)}]
+      join_region $driver
+    } else {
+      set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [get_pins $name] \
+        -location $location \
+        -buffer_name [$macro getName]_clock_drive -net_name [$macro getName]_clock_drive]
+      join_region [[ord::get_db_block] findInst [get_full_name $buffer]]
+    }
+    {*}$estimate
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+
     while {$arrival < $target - $half && $count < 12} {
       set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name] \
         -location $location \
