@@ -180,13 +180,86 @@ test-mbist-gate: $(CHECKS)/ktr_top/inputs.key $(CHECKS)/ktr_bank/inputs.key $(CE
 .PHONY: mbist-gate test-mbist-gate
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top's routed netlist with every partition instance linked to the
+# partition's own, each level with its extracted SPEF, one mode and corner
+# a session. The flow writes no top SPEF, so it comes from the parasitics
+# folder of a sign-off run of the top. Run with -k to see every miss.
+FLAT          ?= $(CHECKS)/flat
+FLAT_THREADS  ?= 4
+FLAT_MODES     = func shift capture mbist
+FLAT_CORNERS   = ss ff
+
+FLAT_BANK_NETLIST  ?= $(BUILD)/ktr_bank/final/ktr_bank.v
+FLAT_BANK_SPEF_DIR ?= $(BUILD)/ktr_bank/final/views
+FLAT_TOP_NETLIST   ?= $(BUILD)/ktr_top/final/ktr_top.v
+TOP_SPEF_DIR       ?= $(BUILD)/signoff/ktr_top/parasitics
+FLAT_PARTITIONS     = $(foreach index,0 1 2 3 4 5 6 7,u_bank$(index))
+flat_corner         = $(subst ss,SS,$(subst ff,FF,$(1)))
+
+# $(1) level, $(2) mode, $(3) corner in lower case, $(4) the kit's corner
+# name, $(5) netlists, $(6) SPEF, $(7) partition SPEF, $(8) partition
+# instances.
+define flat_run
+flat-$(subst ktr_,,$(1))-$(2)-$(3): THREADS = $(FLAT_THREADS)
+flat-$(subst ktr_,,$(1))-$(2)-$(3):
+	@mkdir -p $$(FLAT)/$(1)/$(2)/$(3)
+	@rm -f $$(FLAT)/$(1)/$(2)/$(3)/summary.rpt
+	@DESIGN_NAME=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1)_$(2).sdc \
+	  REPORT_DIR=$$(FLAT)/$(1)/$(2)/$(3) NETLISTS='$(5)' SPEF=$(6) \
+	  PARTITION_SPEF=$(7) PARTITIONS='$(8)' CELL_LEFS='$$(CELL_LEFS)' \
+	  MACRO_LEFS='$$(SRAM_LEF)' CELL_LIBS='$$(call cell_libs,$(4))' MACRO_LIBS='$$(SRAM_LIB)' \
+	  /usr/bin/time -f '$(1) $(2) $(3): %e s, %M kB' -o $$(FLAT)/$(1)/$(2)/$(3)/resources.txt \
+	  $$(call LAYOUT,scripts/flat_timing.tcl,$$(FLAT)/$(1)/$(2)/$(3)/run.log) > /dev/null 2>&1; \
+	  status=$$$$?; \
+	  grep -h '^\[ERROR' $$(FLAT)/$(1)/$(2)/$(3)/run.log; \
+	  cat $$(FLAT)/$(1)/$(2)/$(3)/summary.rpt 2>/dev/null; \
+	  cat $$(FLAT)/$(1)/$(2)/$(3)/resources.txt; \
+	  exit $$$$status
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,ktr_bank,$(mode),$(corner),$(call flat_corner,$(corner)),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF_DIR)/ktr_bank_$(corner).spef,,))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,ktr_top,$(mode),$(corner),$(call flat_corner,$(corner)),$(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST),$(TOP_SPEF_DIR)/$(call flat_corner,$(corner)).spef,$(FLAT_BANK_SPEF_DIR)/ktr_bank_$(corner).spef,$(FLAT_PARTITIONS)))))
+
+flat-timing-bank: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-bank-$(mode)-$(corner)))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-top-$(mode)-$(corner)))
+
+# A top run without its SPEF must stop before timing, and a partition SPEF
+# cut down to its first net must fail on annotation.
+FLAT_BAD = $(CHECKS)/tests/flat_bad
+
+test-flat-timing:
+	@mkdir -p $(FLAT_BAD)
+	@if $(MAKE) --no-print-directory flat-top-func-ss FLAT=$(FLAT_BAD) \
+	  TOP_SPEF_DIR=$(FLAT_BAD)/no_such_run > $(FLAT_BAD)/missing.log 2>&1; then \
+	  echo "flat timing passed without a top SPEF"; exit 1; fi
+	@grep -q 'extracted SPEF of ktr_top at ss is missing' $(FLAT_BAD)/missing.log \
+	  || { echo "flat timing failed the missing SPEF for another reason"; tail -5 $(FLAT_BAD)/missing.log; exit 1; }
+	@grep -m1 'is missing' $(FLAT_BAD)/missing.log
+	@mkdir -p $(FLAT_BAD)/cut
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(FLAT_BANK_SPEF_DIR)/ktr_bank_ss.spef > $(FLAT_BAD)/cut/ktr_bank_ss.spef
+	@if $(MAKE) --no-print-directory flat-bank-func-ss FLAT=$(FLAT_BAD) \
+	  FLAT_BANK_SPEF_DIR=$(FLAT_BAD)/cut > $(FLAT_BAD)/cut.log 2>&1; then \
+	  echo "flat timing passed a SPEF of one net"; exit 1; fi
+	@grep -q 'loaded nets have no parasitics' $(FLAT_BAD)/cut.log \
+	  || { echo "flat timing failed the cut SPEF for another reason"; tail -5 $(FLAT_BAD)/cut.log; exit 1; }
+	@grep -m1 -o '[0-9]* loaded nets have no parasitics' $(FLAT_BAD)/cut.log
+	@echo "flat timing rejects a missing and a cut SPEF, as it must"
+
+.PHONY: flat-timing flat-timing-bank test-flat-timing \
+  $(foreach level,bank top,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(level)-$(mode)-$(corner))))
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 # reset-check and test-reset-check stand in tools/sim.mk. Run with -k to
 # see every miss.
-checks: scan-sim-bank scan-sim-top stats-bank stats-top reset-check mbist-gate
+checks: scan-sim-bank scan-sim-top stats-bank stats-top reset-check mbist-gate flat-timing
 
-test-checks: test-scan-sim test-stats test-reset-check test-mbist-gate
+test-checks: test-scan-sim test-stats test-reset-check test-mbist-gate test-flat-timing
 
 .PHONY: checks test-checks
