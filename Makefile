@@ -190,7 +190,8 @@ equiv-bank: $(EQ_DIR)/job.yaml
 # ============================================================================
 
 TOP_DIR   = $(BUILD)/ktr_top
-TOP_FLOW  = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/ktr_top/setup.tcl
+TOP_FLOW  = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/partitions.tcl \
+            flow/ktr_top/setup.tcl
 TOP_SDC_FILES = $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))ktr_top_*.tcl))
 
 # The partitions enter as their abstract and slow-corner model.
@@ -300,14 +301,15 @@ include tb/bench.mk tools/sim.mk scripts/check_floorplan.mk model/model.mk
 
 CI_OUT = $(BUILD)/ci
 
-# Bench, design rules and mutants on the RTL
+# Bench, design rules, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/ktr_top.toml --only lock,design,bench,mutants -j 12 --out $(CI_OUT)/top-function
+	signoff run signoff/ktr_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI_OUT)/top-function
 
 # Constraints and taps of both placed levels
 ci-early: place-bank views-bank place-top
 	signoff run signoff/ktr_bank.toml --early $(BANK_DIR)/place/ktr_bank.def --out $(CI_OUT)/bank-early
-	signoff run signoff/ktr_top.toml --early $(TOP_DIR)/place/ktr_top.def --out $(CI_OUT)/top-early
+	signoff run signoff/ktr_top.toml --early $(TOP_DIR)/place/ktr_top.def -D bank_views=$(BANK_DIR)/views \
+	  --out $(CI_OUT)/top-early
 
 ci:
 	$(MAKE) --no-print-directory model-test
@@ -330,6 +332,12 @@ signoff:
 	$(MAKE) --no-print-directory -k checks
 
 .PHONY: signoff
+
+# Power and IR drop figures of a run, from its report
+power_figures = test -f $(1)/report.json && python3 -c 'import json, sys; \
+  figures = json.load(open(sys.argv[1]))["figures"]; \
+  print(" ".join(f"{name}={figures[name]:.4g}" for name in sys.argv[2:] if name in figures))' \
+  $(1)/report.json ir_drop_pct ir_drop_mv power_mw macro_power_mw
 
 # ============================================================================
 # Housekeeping

@@ -550,9 +550,26 @@ Four streams and an injection    24 macros at one read in six         30 mW
 MBIST is expected to be the heavier load. At 1.25 times its SRAM power the
 block draws about 360 mW, about 510 mA at 0.7 V before the logic, shared by
 about 40 VDD bumps over the die. In one partition the six macros put 36 mW
-on 20,387 um2, about 1.8 W/mm2. Both loads are analysed, the logic's share
-coming from the activity of the workload run, and the heavier is signed
-off.
+on 20,387 um2, about 1.8 W/mm2. Both loads are analysed at both levels, and
+the heavier is signed off.
+
+The streaming load takes the logic's activity from the whole workload run.
+The MBIST load takes it from the first march of the mbist run only, between
+the times that the testbench prints as ``mbist_start_ns`` and
+``mbist_end_ns``, and adds 6 mW to every macro. The macro's Liberty already
+gives it about 2.8 mW at 1 GHz, so the MBIST load is pessimistic by that
+much. At the top each partition counts with the power of its own run under
+the same load, so the partition's MBIST run must be made first, on the GDS
+that the top merges. The runs are listed below.
+
+========= ========= ====================================== ==================
+Load      Level     Configuration                          Target
+========= ========= ====================================== ==================
+Streaming Partition ``signoff/ktr_bank.toml``              ``ir-bank``
+MBIST     Partition ``signoff/ktr_bank_mbist_load.toml``   ``ir-mbist-bank``
+Streaming Top       ``signoff/ktr_top.toml``               ``ir-top``
+MBIST     Top       ``signoff/ktr_top_mbist_load.toml``    ``ir-mbist-top``
+========= ========= ====================================== ==================
 
 13. Budgets
 ===========

@@ -117,4 +117,30 @@ views-bank-corners: $(BANK_FINAL_VIEWS)/ktr_bank.lef \
 signoff-bank: $(BANK_DIR)/final/ktr_bank.def $(BANK_DIR)/final/ktr_bank.gds
 	signoff run $(BANK_SIGNOFF) -j $(SIGNOFF_JOBS)
 
-.PHONY: cts-bank route-bank eco-bank gds-bank views-bank-corners signoff-bank
+# ----------------------------------------------------------------------------
+# IR drop under both loads
+# ----------------------------------------------------------------------------
+
+# Power and IR drop alone, each load in a folder of its own. These targets
+# judge the routed partition as it stands and never rebuild it.
+#
+# The MBIST run also runs lvs, the cheapest check that reads the GDS. The
+# top takes a partition's power only from a report that holds the digest of
+# the GDS it merges, and power and ir alone never read it.
+BANK_MBIST_SIGNOFF = signoff/ktr_bank_mbist_load.toml
+BANK_IR_OUT        = $(BUILD)/signoff-ir-bank
+BANK_IR_MBIST_OUT  = $(BUILD)/signoff-ir-mbist-bank
+IR_JOBS           ?= 4
+
+ir-bank:
+	@test -f $(BANK_DIR)/final/ktr_bank.def || { echo "ir-bank: no routed partition"; exit 1; }
+	@signoff run $(BANK_SIGNOFF) --only power,ir -j $(IR_JOBS) --out $(BANK_IR_OUT); \
+	  status=$$?; $(call power_figures,$(BANK_IR_OUT)); exit $$status
+
+ir-mbist-bank:
+	@test -f $(BANK_DIR)/final/ktr_bank.def || { echo "ir-mbist-bank: no routed partition"; exit 1; }
+	@signoff run $(BANK_MBIST_SIGNOFF) -D workload=test=mbist --only power,ir,lvs -j $(IR_JOBS) \
+	  --out $(BANK_IR_MBIST_OUT); \
+	  status=$$?; $(call power_figures,$(BANK_IR_MBIST_OUT)); exit $$status
+
+.PHONY: cts-bank route-bank eco-bank gds-bank views-bank-corners signoff-bank ir-bank ir-mbist-bank

@@ -8,7 +8,7 @@
 
 # The partition views that the late stages time against. The routed ones
 # replace the placed ones in this folder once the partition is routed.
-TOP_BANK_VIEWS ?= $(BANK_DIR)/views
+TOP_BANK_VIEWS ?= $(BANK_DIR)/final/views
 TOP_BANK_GDS   ?= $(BANK_DIR)/final/ktr_bank.gds
 TOP_THREADS    ?= 4
 
@@ -101,4 +101,28 @@ signoff-top: $(TOP_DIR)/final/ktr_top.def $(TOP_DIR)/final/ktr_top.gds
 	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) -D bank_views=$(TOP_BANK_VIEWS) \
 	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) $(if $(TOP_SIGNOFF_OUT),--out $(TOP_SIGNOFF_OUT))
 
-.PHONY: cts-top route-top eco-top finish-top gds-top signoff-top
+# ----------------------------------------------------------------------------
+# IR drop under both loads
+# ----------------------------------------------------------------------------
+
+# Each partition counts with the power of its own run under the same load,
+# so the partition's run of that load must exist on the GDS merged here.
+# These targets judge the routed top as it stands and never rebuild it.
+TOP_MBIST_SIGNOFF = signoff/ktr_top_mbist_load.toml
+TOP_IR_OUT        = $(BUILD)/signoff-ir-top
+TOP_IR_MBIST_OUT  = $(BUILD)/signoff-ir-mbist-top
+
+ir-top:
+	@test -f $(TOP_DIR)/final/ktr_top.def || { echo "ir-top: no routed top"; exit 1; }
+	@signoff run $(TOP_SIGNOFF) -D bank_views=$(TOP_BANK_VIEWS) --only power,ir -j $(IR_JOBS) \
+	  --out $(TOP_IR_OUT); \
+	  status=$$?; $(call power_figures,$(TOP_IR_OUT)); exit $$status
+
+ir-mbist-top:
+	@test -f $(TOP_DIR)/final/ktr_top.def || { echo "ir-mbist-top: no routed top"; exit 1; }
+	@test -f $(BANK_IR_MBIST_OUT)/report.json || { echo "ir-mbist-top: run make ir-mbist-bank first"; exit 1; }
+	@signoff run $(TOP_MBIST_SIGNOFF) -D workload=test=mbist -D bank_report=$(BANK_IR_MBIST_OUT)/report.json \
+	  -D bank_views=$(TOP_BANK_VIEWS) --only power,ir -j $(IR_JOBS) --out $(TOP_IR_MBIST_OUT); \
+	  status=$$?; $(call power_figures,$(TOP_IR_MBIST_OUT)); exit $$status
+
+.PHONY: cts-top route-top eco-top finish-top gds-top signoff-top ir-top ir-mbist-top

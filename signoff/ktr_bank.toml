@@ -5,6 +5,11 @@
 include = "signoff/ktr_bank.limits.toml"
 design = "designs/ktr_bank.json"
 
+# The bench run that gives the activity for power. The MBIST load takes
+# -D workload=test=mbist together with signoff/ktr_bank_mbist_load.toml.
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/ktr_bank/synth/ktr_bank.v"
 def   = "build/ktr_bank/final/ktr_bank.def"
@@ -77,4 +82,4 @@ model = ["tb/models/fakeram_256x128.sv"]
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "$workload"

@@ -10,13 +10,22 @@ related_clocks = [["clk", "aclk"]]
 
 # The partition's views. An early run can take views of a placed partition
 # from elsewhere with -D bank_views=FOLDER.
+#
+# Each partition counts with the power of the report named by bank_report.
+# It is pinned because a run with its own --out would otherwise take the
+# newest partition report beside it, whatever its load. The MBIST load sets
+# workload and bank_report with -D, together with
+# signoff/ktr_top_mbist_load.toml.
 [vars]
-bank_views = "build/ktr_bank/views"
+bank_views  = "build/ktr_bank/final/views"
+bank_report = "build/signoff/ktr_bank/report.json"
+workload    = "test=workload"
+top         = "build/ktr_top"
 
 [files]
-synth = "build/ktr_top/synth/ktr_top.v"
-def   = "build/ktr_top/final/ktr_top.def"
-gds   = "build/ktr_top/final/ktr_top.gds"
+synth = "$top/synth/ktr_top.v"
+def   = "$top/final/ktr_top.def"
+gds   = "$top/final/ktr_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -98,10 +107,11 @@ names  = ["scan_tail_*"]
 reason = "each block chain ends on a top flop beside its scan_out port, whose D is tied low by scan_tail_tie, so that it starts no functional path from u_bank7; with scan_en low it holds a constant, and it shifts the chain in the scan modes"
 
 [[macro]]
-name = "ktr_bank"
-lef  = "$bank_views/ktr_bank.lef"
-gds  = "build/ktr_bank/final/ktr_bank.gds"
-lib  = { slow = "$bank_views/ktr_bank_ss.lib", typical = "$bank_views/ktr_bank_tt.lib", fast = "$bank_views/ktr_bank_ff.lib" }
+name   = "ktr_bank"
+lef    = "$bank_views/ktr_bank.lef"
+gds    = "build/ktr_bank/final/ktr_bank.gds"
+lib    = { slow = "$bank_views/ktr_bank_ss.lib", typical = "$bank_views/ktr_bank_tt.lib", fast = "$bank_views/ktr_bank_ff.lib" }
+report = "$bank_report"
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -116,7 +126,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 # strap at three points under the pad. The columns start at x = 7.68 um,
 # between the first pair of straps, and the rows at y = 16 um.
 [power]
-workload = "test=workload"
+workload = "$workload"
 sources.VDD = [
     ["M9", 9.28, 10.0], ["M9", 9.28, 16.0], ["M9", 9.28, 22.0],
     ["M9", 9.28, 110.0], ["M9", 9.28, 116.0], ["M9", 9.28, 122.0],

@@ -1238,6 +1238,8 @@ module ktr_tb;
   int             outcome [$];
   bit             feed_on [4];
   int             bist_mode_edge;
+  real            bist_mode_ns;
+  real            bist_busy_ns;
   bit [BIST_DR_BITS-1:0] tap_out;
   bit [3:0]       bypass_codes [$] = '{4'b1111, 4'b0000, 4'b0101, 4'b1110};
 
@@ -2566,14 +2568,21 @@ module ktr_tb;
   // Poll BIST_STATUS until the run is over. No response beat may appear
   // between two STATUS reads that both show bist_mode, and bist_mode_edge
   // keeps the first edge at which a read showed it.
+  //
+  // bist_mode_ns and bist_busy_ns bound a window that lies wholly inside the
+  // run. The first is taken when a read has returned bist_mode, the second
+  // when the last read that returned busy was issued.
   task automatic wait_bist_done(int limit = 60000);
     bit [31:0] status;
     bit [31:0] bist_status;
     int        start;
     int        beats_before;
     bit        mode_before;
+    real       issued_ns;
     start          = int'(cycle);
     bist_mode_edge = -1;
+    bist_mode_ns   = -1.0;
+    bist_busy_ns   = -1.0;
     mode_before    = 1'b0;
     bist_status    = 32'h1;
     while (bist_status[0] && int'(cycle) - start < limit) begin
@@ -2581,11 +2590,16 @@ module ktr_tb;
       if (status[4] && mode_before)
         check(beats_seen[0] + beats_seen[1] + beats_seen[2] + beats_seen[3] == beats_before,
               "response beats while bist_mode is set");
-      if (status[4] && bist_mode_edge < 0)
+      if (status[4] && bist_mode_edge < 0) begin
         bist_mode_edge = int'(cycle);
+        bist_mode_ns   = $realtime;
+      end
       mode_before  = status[4];
       beats_before = beats_seen[0] + beats_seen[1] + beats_seen[2] + beats_seen[3];
+      issued_ns    = $realtime;
       reg_read(REG_BIST_STATUS, bist_status);
+      if (bist_status[0] && bist_mode_ns >= 0.0)
+        bist_busy_ns = issued_ns;
       wait_cycles(20);
     end
     check(!bist_status[0], "MBIST run never finished");
@@ -2708,6 +2722,10 @@ module ktr_tb;
 
     wait_bist_done();
     check_bist_results(1'b0);
+
+    // Window of the first run, from which power takes its activity
+    $display("FIGURE mbist_start_ns %0.1f", bist_mode_ns);
+    $display("FIGURE mbist_end_ns %0.1f", bist_busy_ns);
 
     // The TAP reads the results of a run that AXI4-Lite started
     tap_bist_status(status_bits);
