@@ -1266,6 +1266,10 @@ module ktr_tb;
     return bank + BANKS * ((5 * bank + 3 + 7 * variant) % SLOTS);
   endfunction
 
+  function automatic int slot_tag(int bank, int slot_index);
+    return bank + BANKS * slot_index;
+  endfunction
+
   // Lowest unsupported tag whose bank and slot fields, cut to SLOT_W bits,
   // name the given supported tag
   function automatic int alias_tag(int tag);
@@ -1434,11 +1438,13 @@ module ktr_tb;
     int        tag;
     int        pending_tag;
     int        old_generation;
+    bit [31:0] old_nsid;
+    bit [31:0] new_nsid;
 
     // The queue is filled in the last bank, whose queue no other run fills.
     // The fourth tag holds a key only for the count limit.
     start_block();
-    tags = '{bank_tag(0), bank_tag(1), bank_tag(BANKS - 1), bank_tag(3), bank_tag(BANKS - 1, 1)};
+    tags = '{bank_tag(0), bank_tag(1), slot_tag(BANKS - 1, SLOTS - 4), bank_tag(3), bank_tag(BANKS - 1, 1)};
     keyed = '{tags[0], tags[1], tags[2], tags[4]};
     if (count_limit_run)
       keyed.push_back(tags[3]);
@@ -1470,21 +1476,29 @@ module ktr_tb;
     check_slot(tags[0]);
 
     // BUSY: a command of the slot stays in flight, so the replacement
-    // cannot drain and every lookup to the slot waits
+    // cannot drain and every lookup to the slot waits. The new key takes
+    // the complement of the old namespace, which the slot keeps until
+    // COMMIT. The waiting lookups alternate between the two, and those with
+    // the old namespace get NSID when they are replayed.
     pending_tag = tags[2];
     held = lookup(3, pending_tag, slot[pending_tag].nsid, 1'b0);
     lookups[ring(held)].auto_complete = 1'b0;
     wait_lookup(held);
     old_generation = slot[pending_tag].generation;
-    send_frame(pending_tag, slot[pending_tag].nsid, random_key(), random_key());
+    old_nsid = slot[pending_tag].nsid;
+    new_nsid = ~old_nsid;
+    send_frame(pending_tag, new_nsid, random_key(), random_key());
     wait_injection_beats();
     wait_slot_pending(pending_tag);
 
     for (int i = 0; i < 9; i++) begin
-      id = lookup(i % 3, pending_tag, slot[pending_tag].nsid, 1'(i % 2));
+      id = lookup(i % 3, pending_tag, (i % 2) ? old_nsid : new_nsid, 1'(i % 2));
       lookups[ring(id)].may_reorder = 1'b1;
       if (i < QUEUE_DEPTH) begin
-        expect_outcome(id, ALLOW_OK, (old_generation + 1) % 256);
+        if (i % 2)
+          expect_outcome(id, allow(ST_NSID), ANY);
+        else
+          expect_outcome(id, ALLOW_OK, (old_generation + 1) % 256);
         waiting.push_back(id);
       end else begin
         expect_outcome(id, allow(ST_BUSY), ANY);
@@ -1576,8 +1590,8 @@ module ktr_tb;
     bit [31:0] value;
 
     start_block();
-    a = bank_tag(0);
-    c = bank_tag(0, 1);
+    a = slot_tag(0, 2 * SLOTS / 3);
+    c = slot_tag(0, 1);
     tags = '{a, bank_tag(1), c};
     install(tags);
     empty = bank_tag(6, 4);
@@ -1764,6 +1778,7 @@ module ktr_tb;
     key256_t   tweak_key;
     key256_t   data_key;
     int        beats_before;
+    int        id;
 
     start_block();
     reg_expect(REG_INJ_STATUS, 0, "INJ_STATUS after reset");
@@ -1776,6 +1791,16 @@ module ktr_tb;
     expect_accepted(TAGS - 1);
     foreach (tags[i]) begin
       probe(tags[i], i % 4);
+      check_slot(tags[i]);
+    end
+
+    // Slots of one bank filled from the highest down. Each COMMIT writes
+    // the namespace of its own slot alone, so the earlier ones keep theirs.
+    tags = '{slot_tag(0, 21), slot_tag(0, 19), slot_tag(0, 17)};
+    install(tags, 32'h2100_0000);
+    foreach (tags[i]) begin
+      id = lookup(i, tags[i], slot[tags[i]].nsid, 1'(i % 2));
+      wait_lookup(id);
       check_slot(tags[i]);
     end
 
@@ -2635,9 +2660,10 @@ module ktr_tb;
                  $sformatf("BIST_ADDR%0d %s", w, when));
   endtask
 
-  // With +ram_fault the macro model reads bit 0 of words 16 + 2b and
-  // 200 + 2b as 1 in every macro of bank b. March C- first reads a zero
-  // in ascending order, so the lower word is the first failing address.
+  // With +ram_fault the macro model holds bit 0 of words 16 + 2b and
+  // 200 + 2b stuck in every macro of bank b, at 1 or at 0. The March C-
+  // elements that first read each value run in ascending order, so the
+  // lower word is the first failing address.
   function automatic bit [BIST_FAIL_W-1:0] expected_fail_bits();
     return ram_fault ? '1 : '0;
   endfunction

@@ -14,13 +14,15 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
 
   // Fault injection
-  // With +ram_fault, bit 0 of two words reads as 1 in every macro. The
-  // words depend on the bank (u_bankB in the instance path), so that the
+  // With +ram_fault, bit 0 of two words is stuck in every macro, at 1 in
+  // the even macros of a bank (g_macro[M] in the instance path) and at 0
+  // in the odd ones. The words depend on the bank (u_bankB), so that the
   // first failing addresses differ from bank to bank.
   localparam int FAULT_FIRST  = 16;
   localparam int FAULT_SECOND = 200;
 
   bit       faulty = 1'b0;
+  bit       stuck_value;
   bit [7:0] fault_first;
   bit [7:0] fault_second;
 
@@ -31,18 +33,28 @@ module fakeram_256x128 (
     return -1;
   endfunction
 
+  function automatic int macro_in_path(string path);
+    for (int i = 0; i + 8 < path.len(); i++)
+      if (path.substr(i, i + 7) == "g_macro[" && path[i + 8] >= "0" && path[i + 8] <= "9")
+        return path[i + 8] - "0";
+    return -1;
+  endfunction
+
   initial begin
     int bank;
     bank = bank_in_path($sformatf("%m"));
     if ($test$plusargs("ram_fault") && bank >= 0) begin
       faulty       = 1'b1;
+      stuck_value  = (macro_in_path($sformatf("%m")) % 2 == 0);
       fault_first  = 8'(FAULT_FIRST + 2 * bank);
       fault_second = 8'(FAULT_SECOND + 2 * bank);
     end
   end
 
-  function automatic logic [127:0] stuck(logic [7:0] addr);
-    return {127'h0, faulty && (addr == fault_first || addr == fault_second)};
+  function automatic logic [127:0] read_word(logic [7:0] addr);
+    if (!faulty || (addr != fault_first && addr != fault_second))
+      return mem[addr];
+    return {mem[addr][127:1], stuck_value};
   endfunction
 
   // A write replaces the word and the read port returns the old one. An
@@ -57,7 +69,7 @@ module fakeram_256x128 (
       end else begin
         if (we_in)
           mem[addr_in] <= wd_in;
-        rd_out <= mem[addr_in] | stuck(addr_in);
+        rd_out <= read_word(addr_in);
       end
     end else begin
       rd_out <= 'x;
