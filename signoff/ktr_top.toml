@@ -101,11 +101,6 @@ what   = "latch"
 names  = ["scan_lockup_top_*", "scan_lockup_axi_*"]
 reason = "lockup latches where a chain crosses between clock trees: each top segment ends on one on the top clock, so that the first flop of u_bank0 holds, and one more stands where a segment passes from the AXI4-Lite tree to the core tree"
 
-[[allow]]
-what   = "constant_output"
-names  = ["scan_tail_*"]
-reason = "each block chain ends on a top flop beside its scan_out port, whose D is tied low by scan_tail_tie, so that it starts no functional path from u_bank7; with scan_en low it holds a constant, and it shifts the chain in the scan modes"
-
 [[macro]]
 name   = "ktr_bank"
 lef    = "$bank_views/ktr_bank.lef"

@@ -487,6 +487,9 @@ proc buffer_loads {root loads sizes master prefix} {
   foreach size $sizes {
     set level {}
     foreach group [split_loads $loads $size] {
+      if {![llength $group]} {
+        continue
+      }
       set xs [lsort -integer [lmap load $group {lindex $load 1}]]
       set ys [lsort -integer [lmap load $group {lindex $load 2}]]
       set x [lindex $xs [expr {[llength $xs] / 2}]]
@@ -517,19 +520,18 @@ proc buffer_loads {root loads sizes master prefix} {
 proc rebuild_enable_tree {port sizes} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  # The tree hangs behind the port's buffer, or behind the port itself
+  # where the port has more than that one load.
   set port_net [[$block findBTerm $port] getNet]
-  set root ""
+  set root $port_net
+  set port_loads {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          set root [$output getNet]
-        }
-      }
+      lappend port_loads [$iterm getInst]
     }
   }
-  if {$root eq ""} {
-    utl::error FLW 36 "$port has no port buffer"
+  if {[llength $port_loads] == 1 && [string match BUF* [[[lindex $port_loads 0] getMaster] getName]]} {
+    set root [[[lindex $port_loads 0] findITerm Y] getNet]
   }
 
   # Tree and loads
