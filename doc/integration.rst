@@ -12,7 +12,7 @@ Lericia-KTR Integration Notes
 Lericia-KTR (``ktr_top``) is delivered as a hardened block in ASAP7, with
 its eight key-bank partitions (``ktr_bank``) already placed inside it. It
 is built with 48 slots a bank (384 tags) and holds 48 SRAM macros, six in
-each partition. The die is 847.96 x 281.88 um (0.239 mm2), the outline
+each partition. The die is 844.88 x 319.95 um (0.270 mm2), the outline
 proposed for RTL freeze, and the block uses every metal layer up to M9, so
 chip routing must pass around it. Ports and registers are specified in the
 interface specification.

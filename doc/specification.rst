@@ -37,7 +37,7 @@ Core clock                      1.0 GHz (``clk``), AXI4-Lite 500 MHz
                                 (``aclk``), TAP 25 MHz (``tck``)
 Placed cells                    17,830 per partition, about 45,300 of the
                                 top's own, about 188,000 in all
-Die                             847.96 x 281.88 um (0.239 mm2), proposed
+Die                             844.88 x 319.95 um (0.270 mm2), proposed
                                 for RTL freeze
 =============================== =============================================
 
@@ -496,32 +496,37 @@ vertical channels ``c_v`` are therefore 9.82 um, and ``a`` = 0.07 um puts the
 first partition on that pitch. The channel ``c`` between the rows is
 10.00 um. The north strip of four rows (``n`` = 1.08 um) holds the 16
 chain-end flops of section 10.1, and ``rows()`` rounds up to whole 0.27 um
-rows. With w = 204.07, h = 103.14 and b = 62.10 um:
+rows. With w = 203.26, h = 103.14 and b = 100.17 um, origins stepping by
+213.12 um (``c_v`` = 9.86 um) and the core width rounded up to whole sites:
 
-* W = 816.26 + 29.47 + 2.16 + 0.07 = 847.96 um
-* H = 2.16 + rows(62.10 + 206.28 + 10.00 + 1.08) = 2.16 + 279.72 = 281.88 um
+* W = 813.02 + 29.59 + 2.16 + 0.07 + 0.04 = 844.88 um
+* H = 2.16 + rows(100.17 + 206.28 + 10.00 + 1.08) = 2.16 + 317.79 = 319.95 um
 
-The die is 847.96 x 281.88 um, or 0.239 mm2. This outline is proposed to
+The die is 844.88 x 319.95 um, or 0.270 mm2. This outline is proposed to
 join the locked targets at RTL freeze. The west-edge ports enter the band
 directly, so no side margin is needed.
 
-Global routing, not cell area, sets the band height. The floorplan script
-sizes the band from the top's cell area at synthesis (4,719 um2, flops in
-scan form) at a chosen density. The three heights tried are listed below
-(ktr_top Band Height and Placed Timing).
+Global routing, not cell area, sets the band height. Only M2, M4 and M6 run
+east-west at the top, and the partitions block them, so every bus between
+the west end and the crossbar runs in the band. The heights tried are listed
+below (ktr_top Band Height and Placed Timing, and ktr_top Band, Clock Tree
+and Route).
 
-========== ============ =============================
-Density    Band height  Global-route overflow
-========== ============ =============================
-25%        22.41 um     655,707
-12%        46.71 um     4,352
-9%         62.10 um     0
-========== ============ =============================
+========== ================================================================
+Band       Result
+========== ================================================================
+22.41 um   Global-route overflow 655,707
+46.71 um   Global-route overflow 4,352
+62.10 um   No overflow with the full tracks. The detailed route left 1,465
+           markers at the east edge of the injection region. With 40% of
+           M2 and M3 and 25% of M4 to M7 kept for pin access, 3,335 nets
+           must cross that edge against 2,810 tracks.
+100.17 um  No overflow with that reserve. The detailed route left 2
+           markers, and the ECO route none.
+========== ================================================================
 
-The overflow lies on M2, M4 and M6, the horizontal layers on which the
-crossbar buses and the key streams of the eight banks run along the band.
-At 62.10 um the top's 45,134 placed cells (6,297 um2) fill about 12% of
-the band.
+The band is therefore set to 100 um in the floorplan script. The top's
+57,144 routed cells (7,630 um2) fill about 9% of it.
 
 12. Power
 =========
@@ -602,10 +607,11 @@ The longest route between a bank and the crossbar runs from the port edge of
 ``u_bank4`` to the crossbar, which the placer puts about 462 um from the west
 edge of the band. The key-stream ports of ``u_bank4`` lie in front of its
 column A, about 36 um from the west edge and 144 um above the middle of the
-band, so the route is about 570 um, against 450 um planned. Buffered, it
-takes about 370 ps at placement. Edges 1 to 2 and 8 to 9 each cross it once.
-On 8 to 9 the partition's output register and its BUFx6f port buffer take
-about 250 ps to the port, and after the route and the 30 ps uncertainty
+62 um band placed first, so the route is about 570 um, against 450 um
+planned. Buffered, it took about 370 ps at that placement, and the 100 um
+band adds about 19 um. Edges 1 to 2 and 8 to 9 each cross it once. On 8 to
+9 the partition's output register and its port buffer (BUFx6f then, BUFx16f
+now) take about 250 ps to the port, and after the route and the 30 ps uncertainty
 about 350 ps is left for the response mux and its setup. No register is
 needed in the band, and the twelfth cycle stays as margin.
 
