@@ -14,10 +14,11 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
 
   // Fault injection
-  // With +ram_fault, bit 0 of two words is stuck in every macro, at 1 in
-  // the even macros of a bank (g_macro[M] in the instance path) and at 0
-  // in the odd ones. The words depend on the bank (u_bankB), so that the
-  // first failing addresses differ from bank to bank.
+  // With +ram_fault, bit 0 of two words is stuck in every macro, at 0 in
+  // g_macro[1] of each bank and at 1 in the others, so that both kinds of
+  // fault reach the march and the first-address capture of most collars
+  // sees the kind that it saw before. The words depend on the bank
+  // (u_bankB), so that the first failing addresses differ from bank to bank.
   localparam int FAULT_FIRST  = 16;
   localparam int FAULT_SECOND = 200;
 
@@ -45,7 +46,7 @@ module fakeram_256x128 (
     bank = bank_in_path($sformatf("%m"));
     if ($test$plusargs("ram_fault") && bank >= 0) begin
       faulty       = 1'b1;
-      stuck_value  = (macro_in_path($sformatf("%m")) % 2 == 0);
+      stuck_value  = (macro_in_path($sformatf("%m")) != 1);
       fault_first  = 8'(FAULT_FIRST + 2 * bank);
       fault_second = 8'(FAULT_SECOND + 2 * bank);
     end
