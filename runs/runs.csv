@@ -41,3 +41,22 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-25,ktr_top,48,global route,-0.135,-83.218,-0.001,0,,7407,53748,2026-12-25-top-clock-and-route
 2026-12-25,ktr_top,48,detailed route,,,,0,1465,7407,53748,2026-12-25-top-clock-and-route
 2026-12-25,ktr_top,48,sign-off func only,-1.108,-99.877,-0.099,0,1465,7407,53748,2026-12-25-top-clock-and-route
+2026-12-26,ktr_bank,48,detailed placement,0.077,0.000,0.020,,,3232,16866,2026-12-26-bank-scan-wire-signoff
+2026-12-26,ktr_bank,48,detailed route,0.037,0.000,0.008,0,0,3533,19755,2026-12-26-bank-scan-wire-signoff
+2026-12-26,ktr_bank,48,detailed placement,0.078,0.000,0.020,,,3194,16598,2026-12-26-bank-scan-wire-signoff
+2026-12-26,ktr_bank,48,detailed route,0.037,0.000,0.007,0,0,3517,19439,2026-12-26-bank-scan-wire-signoff
+2026-12-26,ktr_bank,48,sign-off whole,0.071,0.000,0.007,0,0,3517,19439,2026-12-26-bank-scan-wire-signoff
+2026-12-26,ktr_top,48,detailed placement,-0.067,-11.386,0.003,,,6654,47461,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,clock tree,-0.390,-510.270,0.003,,,7800,57180,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,global route failed,,,,,,7800,57180,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,detailed placement,-0.399,-229.372,0.024,,,8718,68224,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,detailed placement,-0.013,-0.025,0.026,,,6467,46233,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,clock tree,-0.126,-103.474,0.010,,,7150,51559,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,detailed route,-0.134,-19.690,0.000,0,9,7150,51559,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,ECO unlocked,,,,,32282,,,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,clock tree,-0.161,-154.709,0.007,,,7054,51539,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,clock tree,-0.169,-148.447,0.009,,,7266,53327,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,detailed placement,0.000,0.000,0.026,,,6298,44730,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,clock tree,-0.110,-43.962,0.001,,,7509,55932,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,detailed route,-0.087,-3.817,-0.025,0,2,7509,55932,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,ECO locked,-0.001,-0.001,0.006,0,0,7630,57144,2026-12-26-top-band-clock-route
