@@ -89,8 +89,14 @@ slack is +71 ps and hold +7 ps. The five survivors of the full draw and
 the three of the control draw each changed behaviour in slots or cells
 that no test used. The bench now uses them (commit 39f3215), each mutant
 was seen to fail its run when applied by hand, and a rerun of the check
-alone (``--only mutants``) caught 30 of 30 and 20 of 20. A whole run on
-that commit has not been made.
+alone (``--only mutants``) caught 30 of 30 and 20 of 20.
+
+The first version of the new fault model stuck every odd macro at 0, and
+a CI run on it caught only 25 of 30 of the top's mutants, since a collar
+mutant in ``u_bank0.g_macro[3]`` then went unseen. Stuck at 0 now sits in
+``g_macro[1]`` alone (commit 66c5f4b), and the check alone then caught 30
+of 30 and 20 of 20 on the partition and 26 of 30 (pass) on the top. A
+whole partition run on that commit has not been made.
 
 IR drop under both loads ran as runs of their own (``make ir-bank`` and
 ``make ir-mbist-bank``): 0.317 % at 19.7 mW under the workload and 0.594 %
