@@ -39,7 +39,7 @@ top layout at 336a68d, bench and mutants at 66c5f4b); the run table is
 | SLVT share | at most 28% | partition 5.5%, top 22.7% | own check `stats-*` |
 | Hold buffers | under 10% of cell area | partition 5.1%, top 11.6%: open | own check `stats-*` |
 | Partition IR drop | at most 0.7% under both loads | 0.59% under MBIST (57.9 mW), 0.32% under the workload (19.7 mW), TT | `make ir-mbist-bank`, `make ir-bank` |
-| Top IR drop | at most 1.7% under both loads | MBIST: 10.3% VDD, 15.4% VSS at the north-row partitions (471 mW): open; workload: not reported when this was written | `make ir-mbist-top`, top whole run |
+| Top IR drop | at most 1.7% under both loads | MBIST: 10.3% VDD, 15.4% VSS (471 mW); workload: 3.5% VDD, 5.2% VSS; both worst at the north-row partitions: open | `make ir-mbist-top`, top whole run |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844 | own check `stats-*` |
 | Scan shift simulation | all 16 chains | pass on both routed levels | own check `scan-sim-*` |
 | Scan wire share | at most 5% | partition 5.13%, top 5.09% (both routed): open | own check `stats-*` |
@@ -70,7 +70,8 @@ report, a review or a failing test, and the record that gives it.
   delay chain clocks late.
 - Top electrical: `bist_mode` reaches the partitions with up to 1.65 ns of
   slew behind its dont-touch buffer.
-- Top IR drop under MBIST (10.3% and 15.4% at the north row) and the
+- Top IR drop under both loads (up to 15.4% at the north row, which the
+  grid reaches only through M7 straps on the partitions' M6 pins) and the
   hold-buffer share (11.6%).
 - Top `equiv` and `rtl`: the block chains enter `u_bank0` through the top
   segment, which the RTL does not have, and sign-off can declare inserted
@@ -82,8 +83,8 @@ report, a review or a failing test, and the record that gives it.
   scan path into `u_axi_regs.bist_shown_q` (`constrained`).
 - The partition's whole run on this commit: the last one failed only
   `mutants`, which passes (`--only mutants`) with the strengthened bench.
-  The top's whole run had not reported `ir`, `routing`, `levels` and
-  `record` when this was written.
+  The top's whole run had not reported `routing`, `levels` and `record`
+  when this was written.
 - The top's four surviving mutants (`clear_unsup_seen_q`, the core reset
   synchronizer's first stage, the TAP's `start_req` reset, the AXI4-Lite
   clock mux select) need better tests.
