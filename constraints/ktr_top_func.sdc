@@ -22,8 +22,8 @@ source $constraints/ktr_top_common.tcl
 # ports and the links into and out of the partitions carry nothing at this
 # speed. The rtl check proves the netlist equal to the RTL with scan_en at
 # 0. Their setup is judged in shift mode, and their hold stays checked
-# here. Links launched on aclk keep their bound as a clock crossing.
-set_false_path -setup -from [get_ports scan_in*]
+# here. Scan paths that cross between clk and aclk keep their bound.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
 set_false_path -setup -to [get_ports scan_out*]
 set_false_path -setup -from [get_clocks clk] -to [get_pins u_bank*/scan_in*]
 set_false_path -setup -through [get_pins u_bank*/scan_out*]

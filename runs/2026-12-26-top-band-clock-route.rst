@@ -165,6 +165,12 @@ exceptions    passes (stale row)
 macros        passes (stale row)
 ============= ===================================================================
 
+The unbounded path came from the setup false path on the ``scan_in``
+ports, which also covered the first flop of block chain 1, an ``aclk``
+register. That exception now ends at ``clk`` registers, and the top's
+``--early`` run then passed ``constrained`` (33 of 33); its slack was not
+judged again.
+
 The slack misses at SS are listed below.
 
 ::

@@ -79,8 +79,7 @@ report, a review or a failing test, and the record that gives it.
   then the top segment, which keeps every partition pin as the RTL has it.
 - Scan wire share, 5.13% and 5.09% against 5%.
 - Top clocks: 171 ps of tree slew at the chain-end flops (limit 60 ps at
-  TT) and 453 ps of port skew in capture; and an unbounded clk-to-aclk
-  scan path into `u_axi_regs.bist_shown_q` (`constrained`).
+  TT) and 453 ps of port skew in capture.
 - The partition's whole run on this commit: the last one failed only
   `mutants`, which passes (`--only mutants`) with the strengthened bench.
   The top's whole run had not reported `routing`, `levels` and `record`
