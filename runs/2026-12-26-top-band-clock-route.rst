@@ -163,7 +163,18 @@ constrained   31 of 33; the clk-to-aclk scan path into
 sdc           passes (stale row)
 exceptions    passes (stale row)
 macros        passes (stale row)
+routing       passes (stale row)
+levels        open: the partition's whole run said FAIL (mutants)
+record        open: ``runs/signoff.csv`` has no top row
 ============= ===================================================================
+
+The run took 3 hours 44 minutes on eight jobs, most of it in DRC (544
+windows) and the IR analysis. Its verdict::
+
+   SIGNOFF FAIL ktr_top (not signed off): 8 passed; failed: gatesim,
+   placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+   parasitics, sdc, exceptions; open: equiv, rtl, structure, ir, slack,
+   clocks, electrical, constrained, levels, record
 
 The unbounded path came from the setup false path on the ``scan_in``
 ports, which also covered the first flop of block chain 1, an ``aclk``
@@ -218,5 +229,6 @@ on all 48 macros, and the four-state reset check on the RTL.
 ==============
 
 Run B's rows were judged at placement only. The whole top run had not
-reported routing, levels or record when this record was closed. The reset check was not repeated on
+reported routing, levels or record when this record was closed (they did
+later, as the table gives). The reset check was not repeated on
 the routed top netlist.

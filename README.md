@@ -82,8 +82,8 @@ report, a review or a failing test, and the record that gives it.
   TT) and 453 ps of port skew in capture.
 - The partition's whole run on this commit: the last one failed only
   `mutants`, which passes (`--only mutants`) with the strengthened bench.
-  The top's whole run had not reported `routing`, `levels` and `record`
-  when this was written.
+  The top's `levels` check waits for that run, and its `record` for a
+  signed-off top.
 - The top's four surviving mutants (`clear_unsup_seen_q`, the core reset
   synchronizer's first stage, the TAP's `start_req` reset, the AXI4-Lite
   clock mux select) need better tests.
