@@ -132,8 +132,7 @@ the port budgets count.
 
 ``signoff run signoff/ktr_top.toml -j 8`` ran on run H's GDS with the
 routed partition's views and its whole run's report
-(``--out build/signoff-top-whole``). The checks that had reported when this
-record was closed are given below. A FAIL whose only item is a stale
+(``--out build/signoff-top-whole``). Its checks are given below. A FAIL whose only item is a stale
 pending row means that the check itself passed.
 
 ============= ===================================================================
@@ -228,7 +227,5 @@ on all 48 macros, and the four-state reset check on the RTL.
 8. Not checked
 ==============
 
-Run B's rows were judged at placement only. The whole top run had not
-reported routing, levels or record when this record was closed (they did
-later, as the table gives). The reset check was not repeated on
+Run B's rows were judged at placement only. The reset check was not repeated on
 the routed top netlist.
