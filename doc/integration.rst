@@ -140,7 +140,7 @@ Mode        Clocks                                       ``scan_mode`` ``scan_en
 
 The block has 16 scan chains of 2,841 or 2,842 flops each, as stitched at
 placement, from ``scan_in[N]`` to ``scan_out[N]``, all on the north edge.
-Each passes a top segment and one chain of every partition, and the chains
+Each passes one chain of every partition and then a top segment, and the chains
 are equal in length within one flop. A load at 100 MHz takes 28.4 us. MBIST
 is started through the TAP's BIST instruction or through BIST_CTRL, needs
 ``scan_mode`` low, and tests the 48 macros in about 2.6 us at 1.0 GHz

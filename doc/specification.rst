@@ -380,13 +380,15 @@ edge.
 Each partition has 16 scan chains, equal in length within one flop and
 ordered by placement. Each partition chain ends in a lockup latch on the
 partition's clock at its ``scan_out``. Block chain N runs from
-``scan_in[N]`` through a top segment, then chain N of ``u_bank0`` to
-``u_bank7`` in that order, and ends on a rising-edge top flop near the north
-edge that drives ``scan_out[N]``. That flop keeps the falling-edge lockup
-latch of ``u_bank7`` off the port path, which could not meet the output
-budget. The top segments are sized so that the 16 block chains are equal
-within one flop, and a lockup latch sits at every crossing between clock
-trees.
+``scan_in[N]`` straight into chain N of ``u_bank0``, through ``u_bank0`` to
+``u_bank7`` in that order, then through a top segment in the band, and ends
+on a rising-edge top flop below the north row's middle channel that drives
+``scan_out[N]``. Every partition scan pin is thus connected as in the RTL,
+and only the ``scan_out`` ports change drivers. The last flop keeps the
+falling-edge lockup latch of the segment's last element off the port path,
+which could not meet the output budget. The top segments are sized so that
+the 16 block chains are equal within one flop, and a lockup latch sits at
+every crossing between clock trees.
 
 The partition has 4,879 scan flops in chains of 304 or 305, and the top
 segments hold 401 to 408 flops, so a block chain holds 2,841 or 2,842 flops

@@ -538,7 +538,8 @@ for {set index 0} {$index < $chains} {incr index} {
     continue
   }
 
-  # Top segment, lockup latch, the partitions in order, one rising-edge flop
+  # The partitions in order straight from scan_in, then the top segment,
+  # which ends on one rising-edge top flop before scan_out
   set first [lsearch $kinds partition]
   set last  [lsearch -all $kinds partition]
   set last  [lindex $last end]
@@ -547,14 +548,14 @@ for {set index 0} {$index < $chains} {incr index} {
   if {$banks ne [lsort -dictionary $planned]} {
     fault "chain $index runs through $banks"
   }
-  if {$first < 1 || [lindex $kinds [expr {$first - 1}]] ne "lockup"} {
-    fault "chain $index has no lockup latch before [lindex $banks 0]"
+  if {$first != 0} {
+    fault "chain $index passes top cells before [lindex $banks 0]"
   }
   if {[lrange $kinds $first $last] ne [lrepeat [llength $banks] partition]} {
     fault "chain $index has top cells between partitions"
   }
-  set tail [lrange $elements [expr {$last + 1}] end]
-  if {[llength $tail] != 2 || [lindex $tail 0 0] ne "flop" || ![string match SDFH* [lindex $tail 0 2]]} {
+  set tail [lrange $elements end-1 end]
+  if {[lindex $tail 0 0] ne "flop" || ![string match SDFH* [lindex $tail 0 2]] || $last >= [llength $elements] - 2} {
     fault "chain $index does not end on one rising-edge top flop before scan_out\[$index\]"
   }
   lappend lengths $flops

@@ -99,7 +99,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_top_*", "scan_lockup_axi_*"]
-reason = "lockup latches where a chain crosses between clock trees: each top segment ends on one on the top clock, so that the first flop of u_bank0 holds, and one more stands where a segment passes from the AXI4-Lite tree to the core tree"
+reason = "lockup latches where a chain crosses between clock trees: one stands where a top segment passes from the AXI4-Lite tree to the core tree, and one ahead of the chain-end flop where a segment ends on the AXI4-Lite tree"
 
 [[macro]]
 name   = "ktr_bank"

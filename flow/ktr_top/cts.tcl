@@ -13,7 +13,7 @@ open_top_layout $::env(INPUT_DB)
 
 # scan_mode stays held, as in placement, so the aclk domain is timed on
 # aclk and the crossings with clk are real.
-load_timing {scan_en}
+load_top_timing {scan_en}
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -26,36 +26,9 @@ load_timing {scan_en}
 # the trunks on M5 to M7.
 set_wire_rc -clock -layer M5
 
-# Chain-end branch
-# Left to the tree builder, the chain-end flops above the north row shared
-# subtrees with the band's registers, and a buffer among them drove a band
-# leaf 220 um away across both partition rows (315 ps of slew). They get
-# one strong driver in the band below the middle channel, whose net the
-# tree builder takes as a tree of its own, and which is widened further
-# down.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set tail_xs {}
-foreach inst [$block getInsts] {
-  if {[string match scan_tail_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend tail_xs [lindex [[$inst findITerm CLK] getAvgXY] 1]
-  }
-}
-set tail_x [expr {[tcl::mathfunc::max {*}$tail_xs] / 2 + [tcl::mathfunc::min {*}$tail_xs] / 2}]
-set tails [get_pins scan_tail_*/CLK]
-set band_top [tcl::mathfunc::min {*}[lmap macro [block_macros] {[$macro getBBox] yMin}]]
-set chain_end [insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins $tails \
-  -location [list [expr {double($tail_x) / $dbu}] [expr {double($band_top) / $dbu - 2.0}]] \
-  -buffer_name chain_end_clock -net_name chain_end_clock]
-
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 25 -max_slew 45 -max_sink_slew 50
-
-# The tree builder takes the branch driver as the root of a tree of its
-# own and moves it up among the flops, so it goes back to the band.
-[$block findInst [get_full_name $chain_end]] setLocation \
-  [expr {round($tail_x)}] [expr {$band_top - round(2.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Root buffers at the clock ports
@@ -131,8 +104,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The aclk tree feeds about 400 registers behind the test mux and comes out
-# far shorter than the clk tree, so it is delayed to match.
+# far shorter than the clk tree, so aclk is delayed ahead of the mux to
+# match. In the scan modes clk reaches the mux from its own tree, and is
+# delayed ahead of the mux's other input to match there.
 balance_aclk {estimate_parasitics -placement}
+balance_test_clock {estimate_parasitics -placement}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -146,14 +122,20 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 balance_partitions {estimate_parasitics -global_routing}
 balance_aclk {estimate_parasitics -global_routing}
+balance_test_clock {estimate_parasitics -global_routing}
 detailed_placement
 
 report_hold_groups ss
 report_hold_groups ff
 
-# Hold is repaired at SS and FF together. The margin covers the step from
-# estimated to extracted wires.
-repair_timing -hold -hold_margin 10
+# Capture joins the functional mode for the repairs from here on.
+add_capture_corners
+estimate_parasitics -global_routing
+
+# Setup only: hold waits for extracted wires in the ECO. Repaired on this
+# estimate, which put the clock 250 ps later at the AXI4-Lite and port
+# registers than extraction did, hold took 10,375 buffers, and the routed
+# layout then met hold by up to 230 ps on input paths that missed setup.
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose

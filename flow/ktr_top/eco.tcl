@@ -11,7 +11,8 @@ source flow/lib/partitions.tcl
 read_top_corner_libraries
 open_top_layout $::env(INPUT_DB)
 load_top_tree_timing
-extract_corners [stage_file before spef]
+add_capture_corners
+extract_top_corners [stage_file before spef]
 report_stage before
 
 # ----------------------------------------------------------------------------
@@ -23,7 +24,9 @@ proc misses {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
   set limits [regexp -all {VIOLATED} $report]
-  return [list [worst_at ss max] [worst_at ss min] [worst_at ff min] $limits]
+  return [list [worst_slack -max] \
+    [expr {min([worst_at ss min], [worst_at ss_capture min])}] \
+    [expr {min([worst_at ff min], [worst_at ff_capture min])}] $limits]
 }
 
 set before [misses]
@@ -55,57 +58,8 @@ proc net_pins {} {
 }
 
 # ----------------------------------------------------------------------------
-# Chain-end flops
+# Locked cells
 # ----------------------------------------------------------------------------
-
-# The chain-end flops above the north row hang on one branch that climbs
-# over the partitions. Routed, it reaches them well ahead of the band's
-# port registers, which fails hold and skew at their scan_out ports.
-# Buffers ahead of the branch's last driver in the band delay it until the
-# flops are level with the registers at the crossings, within half a
-# buffer.
-proc chain_end_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins scan_tail_*/CLK] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-proc chain_end_branch {} {
-  set block [ord::get_db_block]
-  set band_top [tcl::mathfunc::min {*}[lmap macro [block_macros] {[$macro getBBox] yMin}]]
-  set net [[[$block findInst scan_tail_0] findITerm CLK] getNet]
-  while {1} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[lindex [$driver getLocation] 1] < $band_top} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-proc balance_chain_ends {} {
-  set target [mean_register_arrival]
-  set arrival [chain_end_arrival]
-  set driver [chain_end_branch]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$driver getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set count 0
-  while {$arrival < $target - 14.0 && $count < 8} {
-    set input [sta_pin [$driver findITerm A]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $input -location $location \
-      -buffer_name chain_end_delay -net_name chain_end_delay
-    incr count
-    set arrival [chain_end_arrival]
-  }
-  utl::info FLW 76 [format "chain-end flops: %d delay buffers, clocked at %.1f ps against %.1f ps" \
-    $count $arrival $target]
-  return $count
-}
 
 # Cells that repair left as they were are locked around legalization, so
 # that only new and resized cells move. Without it the first ECO moved
@@ -152,14 +106,74 @@ proc route_changes {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock balance on extracted wires
+# ----------------------------------------------------------------------------
+
+# The clock stage balances the partitions' clock pins, aclk and the scan
+# modes' clock on a trial global route, which priced the band's registers
+# 240 ps later than extraction and the partition pins 100 ps later. The
+# routed partitions then launched up to 210 ps after the top's registers.
+# Here the same balances run again on the extracted wires. Only short nets
+# among the delay buffers change, so their missing parasitics are taken as
+# none.
+proc keep_parasitics {} {}
+
+# The delay buffers of one partition pin, from the tree towards the pin;
+# the last drives the pin.
+proc partition_delays {macro} {
+  set chain {}
+  set net [[$macro findITerm clk] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "[$macro getName]_clock_delay*" [[$driver getInst] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc rebalance_partitions {} {
+  set target [expr {[mean_register_arrival] - [partition_latency]}]
+  set half 12.0
+  foreach macro [block_macros] {
+    set name [get_pins "[$macro getName]/clk"]
+    set arrival [get_property $name arrival_max_rise]
+    set before $arrival
+    set changed 0
+    while {$arrival > $target + $half && [llength [partition_delays $macro]] > 1 && $changed > -24} {
+      remove_mux_delay [lindex [partition_delays $macro] 0]
+      incr changed -1
+      set arrival [get_property $name arrival_max_rise]
+    }
+    while {$arrival < $target - $half && [llength [partition_delays $macro]] && $changed < 24} {
+      set head [lindex [partition_delays $macro] 0]
+      lassign [$head getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [sta_pin [$head findITerm A]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name [$macro getName]_clock_delay -net_name [$macro getName]_clock_delay
+      incr changed
+      set arrival [get_property $name arrival_max_rise]
+    }
+    utl::info FLW 81 [format "%s: %+d delay buffers, clock pin from %.1f to %.1f ps against %.1f ps" \
+      [$macro getName] $changed $before $arrival $target]
+  }
+}
+
 if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set original [net_pins]
 
   global_route -start_incremental
   set masters [cell_masters]
-  balance_chain_ends
-  repair_timing -setup -setup_margin 3
+  rebalance_partitions
+  balance_aclk keep_parasitics
+  balance_test_clock keep_parasitics
+  repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 3
+  repair_timing -setup -setup_margin 3
   lock_unchanged $masters LOCKED
   detailed_placement
   lock_unchanged $masters PLACED
@@ -191,7 +205,7 @@ check_supplies 0
 save_stage eco
 write_def [stage_file eco def]
 
-extract_corners [stage_file eco spef]
+extract_top_corners [stage_file eco spef]
 lassign [misses] setup hold_ss hold_ff limits
 report_tree_figures [stage_file eco clock.rpt]
 report_stage eco

@@ -32,7 +32,8 @@ write_def [stage_file ktr_top def]
 write_verilog [stage_file ktr_top v]
 
 load_top_tree_timing
-extract_corners [stage_file ktr_top spef]
+add_capture_corners
+extract_top_corners [stage_file ktr_top spef]
 report_tree_figures [stage_file ktr_top clock.rpt]
 report_stage finish
 puts "finish: hold at SS [format %.1f [worst_at ss min]],\

@@ -84,10 +84,13 @@ global_placement -timing_driven -routability_driven -density 0.35 -pad_left 1 -p
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Block chain n runs from scan_in[n] through a top segment, a lockup latch,
-# chain n of u_bank0 to u_bank7, and one top flop near the north edge that
-# drives scan_out[n]. The segments are sized so that the sixteen block
-# chains are equal within one flop.
+# Block chain n runs from scan_in[n] into chain n of u_bank0, through
+# u_bank0 to u_bank7 as the RTL connects them, then through a top segment
+# in the band and one top flop that drives scan_out[n]. Every partition pin
+# thus keeps its RTL net, and only the scan_out ports change drivers. Each
+# partition chain already ends on a lockup latch on the partition clock.
+# The segments are sized so that the sixteen block chains are equal within
+# one flop.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
@@ -143,38 +146,44 @@ foreach length $bank_lengths {
   incr total $weight
 }
 
+# Chain ends
+# The chain-end flops stand in the band below the middle channel, where
+# the TAP and scan ports come down, so that they hang on the band's clock
+# tree and their outputs take the channel up to the ports. The channel is
+# the one west of the north row's partition that the floorplan names as
+# its middle.
+set last   [lindex $partitions end]
+set middle [lindex $partitions [expr {[llength $partitions] - [llength $partitions] / 4}]]
+set west   [lindex $partitions [expr {[llength $partitions] - [llength $partitions] / 4 - 1}]]
+set tail_x [expr {([[$west getBBox] xMax] + [[$middle getBBox] xMin]) / 2}]
+set tail_y [expr {$band_top - round(3.0 * $dbu)}]
+
 # Groups
-# Each top segment comes down the middle channel and runs west along the
-# band to u_bank0, so the flops are sorted by the detour that they add to
-# that way and cut into runs of the segment lengths. The runs are thin
-# strips along the band in the west and diagonal ones east of the channel.
-# The AXI4-Lite flops come first, nearest u_bank0 last, so that the one
-# left over ends the next chain and no chain changes clock trees twice.
-set first [$block findInst [[lindex $partitions 0] getName]]
-set last  [$block findInst [[lindex $partitions end] getName]]
+# Each top segment leaves u_bank7, drops over the south row to the band
+# and runs to the chain end, so the core flops are sorted by the detour
+# that they add to that way and cut into runs of the segment lengths. The
+# AXI4-Lite flops come first, nearest the chain end last, so that the one
+# left over starts the next chain's run ahead of its core flops and no
+# chain changes clock trees twice.
 set entry_x 0.0
 set entry_y 0.0
-set exit_x  0.0
-set exit_y  0.0
 for {set n 0} {$n < $chains} {incr n} {
-  lassign [[$block findBTerm "scan_in\[$n\]"] getFirstPinLocation] ok x y
+  lassign [pin_point [$last findITerm "scan_out\[$n\]"]] x y
   set entry_x [expr {$entry_x + double($x) / $chains}]
   set entry_y [expr {$entry_y + double($y) / $chains}]
-  lassign [pin_point [$first findITerm "scan_in\[$n\]"]] x y
-  set exit_x [expr {$exit_x + double($x) / $chains}]
-  set exit_y [expr {$exit_y + double($y) / $chains}]
 }
-set direct [expr {abs($entry_x - $exit_x) + abs($entry_y - $exit_y)}]
+set entry_y [expr {min($entry_y, $band_top)}]
+set direct [expr {abs($entry_x - $tail_x) + abs($entry_y - $tail_y)}]
 
 set axi_keyed {}
 foreach flop $axi_flops {
   lassign [pin_point [$flop findITerm SI]] x y
-  lappend axi_keyed [list [expr {abs($x - $exit_x) + abs($y - $exit_y)}] [$flop getName] $flop]
+  lappend axi_keyed [list [expr {abs($x - $tail_x) + abs($y - $tail_y)}] [$flop getName] $flop]
 }
 set core_keyed {}
 foreach flop $core_flops {
   lassign [pin_point [$flop findITerm SI]] x y
-  set detour [expr {abs($x - $entry_x) + abs($y - $entry_y) + abs($x - $exit_x) + abs($y - $exit_y) - $direct}]
+  set detour [expr {abs($x - $entry_x) + abs($y - $entry_y) + abs($x - $tail_x) + abs($y - $tail_y) - $direct}]
   lappend core_keyed [list $detour [$flop getName] $flop]
 }
 set ordered [concat \
@@ -182,12 +191,14 @@ set ordered [concat \
   [lmap item [lsort -real -index 0 [lsort -index 1 $core_keyed]] {lindex $item 2}]]
 
 # The chain-end flops hold a tied-off D, so that they start no functional
-# path from the last partition.
+# path.
 set scan_enable [$block findNet scan_en]
 set tail_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_tail_tie]
 set low [odb::dbNet_create $block scan_tail_low]
 [$tie findITerm L] connect $low
+$tie setLocation $tail_x $tail_y
+$tie setPlacementStatus PLACED
 set next 0
 set lengths {}
 for {set n 0} {$n < $chains} {incr n} {
@@ -197,46 +208,52 @@ for {set n 0} {$n < $chains} {incr n} {
   set members [lrange $ordered $next [expr {$next + $segment - 1}]]
   incr next $segment
 
-  # Path order
-  # The buffers that placement put between scan_in[n] and u_bank0 stand at
-  # the west end, away from most groups, so they are removed and the
-  # segment starts at the port. In a group that holds both trees, the tree
-  # farther from u_bank0 goes first and ends next to the other's farthest
-  # flop.
-  set entry [$first findITerm "scan_in\[$n\]"]
-  set old [$entry getNet]
-  remove_drivers $old
-  $entry disconnect
-  if {![llength [$old getBTerms]]} {
-    odb::dbNet_destroy $old
+  # Chain end
+  # The buffers that placement put between u_bank7 and scan_out[n] go, and
+  # the new flop drives the port.
+  set exit [$last findITerm "scan_out\[$n\]"]
+  set net [$exit getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_exit_$n]
+    $exit connect $net
   }
-  set input [$block findBTerm "scan_in\[$n\]"]
-  set net [$input getNet]
-  lassign [$input getFirstPinLocation] ok x y
-  set start [list $x $y]
-  set end [pin_point $entry]
+  set port [$block findBTerm "scan_out\[$n\]"]
+  remove_drivers [$port getNet]
+  set tail [odb::dbInst_create $block $tail_master scan_tail_$n]
+  [$tail findITerm CLK] connect $core_clock
+  [$tail findITerm SE] connect $scan_enable
+  [$tail findITerm D] connect $low
+  [$tail findITerm QN] connect [$port getNet]
+  $tail setLocation [expr {$tail_x + round(($n - $chains / 2) * 1.5 * $dbu)}] $tail_y
+  $tail setPlacementStatus PLACED
+
+  # Path order
+  # The segment starts at u_bank7's pin and ends at the chain-end flop. In
+  # a group that holds both trees, the AXI4-Lite tree goes first and ends
+  # next to the core tree's first flop, so the segment changes trees once.
+  set start [pin_point $exit]
+  set end [pin_point [$tail findITerm SI]]
   set trees {}
   foreach flop $members {
     dict lappend trees [dict get $roots $flop] $flop
   }
-  set by_distance {}
-  dict for {root flops} $trees {
-    set keyed {}
-    foreach flop $flops {
-      lassign [pin_point [$flop findITerm SI]] x y
-      lappend keyed [list [expr {abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])}] $flop]
-    }
-    set keyed [lsort -real -decreasing -index 0 $keyed]
-    set mean [expr {[tcl::mathop::+ {*}[lmap item $keyed {lindex $item 0}]] / [llength $keyed]}]
-    lappend by_distance [list $mean [lmap item $keyed {lindex $item 1}]]
+  set groups {}
+  if {[dict exists $trees $axi_clock]} {
+    lappend groups [dict get $trees $axi_clock]
+    dict unset trees $axi_clock
   }
-  set by_distance [lsort -real -decreasing -index 0 $by_distance]
+  dict for {root flops} $trees {
+    lappend groups $flops
+  }
   set members {}
-  foreach group $by_distance following [lrange $by_distance 1 end] {
-    set flops [lindex $group 1]
+  foreach flops $groups following [lrange $groups 1 end] {
     set stop $end
     if {$following ne ""} {
-      set stop [pin_point [[lindex $following 1 0] findITerm SI]]
+      # The next group begins at its flop farthest from the chain end.
+      set stop [pin_point [[lindex [lsort -real -decreasing -index 0 [lmap flop $following {
+        lassign [pin_point [$flop findITerm SI]] x y
+        list [expr {abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])}] $flop
+      }]] 0 1] findITerm SI]]
     }
     set path [order_flops $flops $start $stop]
     lappend members {*}$path
@@ -244,6 +261,10 @@ for {set n 0} {$n < $chains} {incr n} {
   }
 
   # Top segment
+  # u_bank7's chain ends on its lockup latch, which holds for the first
+  # top flop of either tree. A latch on the tree left goes at each change of
+  # trees, and ahead of the chain-end flop if the segment ends on the
+  # AXI4-Lite tree.
   set domain {}
   foreach flop $members {
     set root [dict get $roots $flop]
@@ -256,29 +277,14 @@ for {set n 0} {$n < $chains} {incr n} {
     set net [link_chain [list $flop] $net]
     set domain $root
   }
-  set link [odb::dbNet_create $block scan_link_$n]
-  set latch [lockup_latch scan_lockup_top_$n $domain $net $link]
-  place_near $latch [$entry getBBox]
-  $entry connect $link
-
-  # Chain end
-  set exit [$last findITerm "scan_out\[$n\]"]
-  set tail_input [$exit getNet]
-  if {$tail_input eq "NULL"} {
-    set tail_input [odb::dbNet_create $block scan_exit_$n]
-    $exit connect $tail_input
+  if {$domain eq $axi_clock} {
+    set link [odb::dbNet_create $block scan_link_$n]
+    set latch [lockup_latch scan_lockup_top_$n $domain $net $link]
+    place_near $latch [$tail getBBox]
+    set net $link
   }
-  set port [$block findBTerm "scan_out\[$n\]"]
-  remove_drivers [$port getNet]
-  set tail [odb::dbInst_create $block $tail_master scan_tail_$n]
-  [$tail findITerm CLK] connect $core_clock
-  [$tail findITerm SE] connect $scan_enable
-  [$tail findITerm SI] connect $tail_input
-  [$tail findITerm D] connect $low
-  [$tail findITerm QN] connect [$port getNet]
-  place_near $tail [[lindex [$port getBPins] 0] getBBox]
+  [$tail findITerm SI] connect $net
 }
-place_near $tie [[lindex [[$block findBTerm "scan_out\[0\]"] getBPins] 0] getBBox]
 global_connect
 utl::info FLW 54 "block chains of [tcl::mathfunc::min {*}$lengths] to\
   [tcl::mathfunc::max {*}$lengths] flops, [llength $axi_flops] of the top's on the AXI4-Lite tree"
@@ -289,6 +295,60 @@ utl::info FLW 54 "block chains of [tcl::mathfunc::min {*}$lengths] to\
 
 estimate_parasitics -placement
 repair_design
+
+# Static test nets
+# Case analysis holds scan_mode and the output of the dont-touch bist_mode
+# buffer in both modes, and repair passes constant nets by, so bist_mode
+# reached all eight partitions on one unbuffered net, 1.65 ns of slew at
+# sign-off against 0.32 ns. Both nets are estimated and repaired once more
+# with the case lifted, since the estimate leaves out constant nets too,
+# and the case then goes back.
+set static_cases {func {scan_mode 0 u_bist_mode_buf/Y 0} capture {scan_mode 1 u_bist_mode_buf/Y 0}}
+proc static_objects {name} {
+  if {[string match */* $name]} {
+    return [get_pins $name]
+  }
+  return [get_ports $name]
+}
+dict for {mode cases} $static_cases {
+  set_mode $mode
+  dict for {name value} $cases {
+    unset_case_analysis [static_objects $name]
+  }
+}
+set_mode func
+estimate_parasitics -placement
+repair_design
+dict for {mode cases} $static_cases {
+  set_mode $mode
+  dict for {name value} $cases {
+    set_case_analysis $value [static_objects $name]
+  }
+}
+set_mode func
+
+# Reset ports
+# rst_n and trst_n carry no clock, and timing repair behind placement took
+# rst_n's port buffer out again, where sign-off wants a buffer between each
+# port and its logic. Each keeps one, held by dont_touch.
+foreach port {rst_n trst_n} {
+  set loads [lsearch -all -inline -not -exact [[[$block findBTerm $port] getNet] getITerms] {}]
+  set buffer {}
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set buffer [get_cells [$inst getName]]
+    }
+  }
+  if {$buffer eq ""} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap iterm $loads {
+      get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  }
+  set_dont_touch $buffer
+  utl::info FLW 79 "$port enters through [get_full_name $buffer], which repair keeps"
+}
 
 check_macros
 check_supplies 1

@@ -11,6 +11,7 @@ source flow/lib/partitions.tcl
 read_top_corner_libraries
 open_top_layout $::env(INPUT_DB)
 load_top_tree_timing
+add_capture_corners
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -48,7 +49,7 @@ write_def [stage_file route def]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_corners [stage_file route spef]
+extract_top_corners [stage_file route spef]
 report_tree_figures [stage_file route clock.rpt]
 report_stage route
 puts "route: extracted, hold at SS [format %.1f [worst_at ss min]],\

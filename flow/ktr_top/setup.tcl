@@ -24,6 +24,8 @@ proc open_stage {stage} {
   }
 
   # scan_mode also switches the AXI4-Lite domain to clk, so it stays held:
-  # freed, it would time every aclk input against clk.
-  load_timing {scan_en}
+  # freed, it would time every aclk input against clk. Capture mode is
+  # timed beside it instead.
+  load_top_timing {scan_en}
+  add_capture_mode [list capture [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)]]
 }

@@ -149,7 +149,7 @@ proc report_tree_figures {file} {
 # aclk input against clk.
 proc load_top_tree_timing {} {
   set ::clock_tree_built 1
-  load_timing {scan_en}
+  load_top_timing {scan_en}
   set_wire_rc -clock -layer M5
 }
 
@@ -185,33 +185,28 @@ proc crossing_gap {} {
   return [expr {$core_mean - $axi_mean}]
 }
 
-proc aclk_mux_net {} {
-  return [[[[ord::get_db_block] findInst u_aclk_mux.u_mux] findITerm Y] getNet]
+# The mux's input pin of one side: B1 takes aclk, A1 takes clk in the
+# scan modes.
+proc aclk_mux_pin {side} {
+  return [[[ord::get_db_block] findInst u_aclk_mux.u_mux] findITerm $side]
 }
 
-# The delay buffer that the mux drives, if any.
-proc first_aclk_delay {} {
-  foreach iterm [[aclk_mux_net] getITerms] {
-    if {![$iterm isOutputSignal] && [string match aclk_delay* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
+# The delay buffer that drives the mux pin, if any.
+proc first_mux_delay {side} {
+  set driver [[[aclk_mux_pin $side] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match *_delay* [[$driver getInst] getName]]} {
+    return [$driver getInst]
   }
   return {}
 }
 
-proc add_aclk_delay {} {
-  set loads {}
-  foreach iterm [[aclk_mux_net] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [sta_pin $iterm]
-    }
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
-    -buffer_name aclk_delay -net_name aclk_delay
+proc add_mux_delay {side prefix} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [sta_pin [aclk_mux_pin $side]] \
+    -buffer_name $prefix -net_name $prefix
 }
 
-proc remove_aclk_delay {buffer} {
-  set input [aclk_mux_net]
+proc remove_mux_delay {buffer} {
+  set input  [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -223,31 +218,177 @@ proc remove_aclk_delay {buffer} {
   odb::dbNet_destroy $output
 }
 
-# Buffers between the mux and the aclk tree delay aclk until both clocks
-# reach the crossing registers together, within half a buffer. Being behind
-# the mux, they serve the scan modes too, where the mux passes clk. The
-# estimator given is rerun after each change.
-proc balance_aclk {estimate} {
+# Buffers ahead of one input of the mux move the aclk domain's clock by
+# the gap that the given proc returns, until it is within half a buffer.
+# The estimator given is rerun after each change.
+proc balance_mux_input {side prefix gap_proc estimate} {
   set half 16.0
-  set gap [crossing_gap]
+  set gap [$gap_proc]
   set changed 0
-  while {$gap > $half && $changed < 30} {
-    add_aclk_delay
+  while {$gap > $half && $changed < 40} {
+    add_mux_delay $side $prefix
     incr changed
     {*}$estimate
-    set gap [crossing_gap]
+    set gap [$gap_proc]
   }
-  while {$gap < -$half && [first_aclk_delay] ne "" && $changed < 30} {
-    remove_aclk_delay [first_aclk_delay]
+  while {$gap < -$half && [first_mux_delay $side] ne "" && $changed < 40} {
+    remove_mux_delay [first_mux_delay $side]
     incr changed
     {*}$estimate
-    set gap [crossing_gap]
+    set gap [$gap_proc]
   }
-  utl::info FLW 71 [format "%d delay buffers changed behind the aclk mux, clk leads aclk by %.1f ps" \
+  return [list $changed $gap]
+}
+
+# In the functional modes the aclk domain is delayed ahead of the mux's
+# aclk input until both clocks reach the crossing registers together.
+proc balance_aclk {estimate} {
+  lassign [balance_mux_input B1 aclk_delay crossing_gap $estimate] changed gap
+  utl::info FLW 71 [format "%d delay buffers changed ahead of the aclk mux input, clk leads aclk by %.1f ps" \
     $changed $gap]
   return $gap
 }
 
+# In the scan modes the mux passes clk, which the tree delivers to its A1
+# pin like any other sink, so the domain would lag by its own tree. The
+# gap is that of the functional modes' crossing registers of clk against
+# the domain's crossing registers, timed with scan_mode at 1.
+proc test_clock_gap {} {
+  set core {}
+  set axi {}
+  foreach pair {{clk aclk} {aclk clk}} {
+    lassign [crossing_clock_pins {*}$pair] launch capture
+    foreach pin [concat $launch $capture] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        continue
+      }
+      if {[get_full_name $clocks] eq "aclk"} {
+        lappend axi $pin
+      } else {
+        lappend core $pin
+      }
+    }
+  }
+  set core_mean [mean_arrival $core ss]
+  set_case_analysis 1 [get_ports scan_mode]
+  set axi_mean [mean_arrival $axi ss]
+  set_case_analysis 0 [get_ports scan_mode]
+  utl::info FLW 77 [format "scan modes: clk at %.1f ps, AXI4-Lite crossing registers at %.1f ps" \
+    $core_mean $axi_mean]
+  return [expr {$core_mean - $axi_mean}]
+}
+
+# The tree may deliver clk to A1 later than the domain needs, so A1 first
+# climbs the tree, one buffer at a time, until the domain no longer lags;
+# a buffer left without loads goes.
+proc climb_test_clock {estimate} {
+  set half 16.0
+  set climbed 0
+  set gap [test_clock_gap]
+  while {$gap < -$half && [first_mux_delay A1] eq "" && $climbed < 12} {
+    set pin [aclk_mux_pin A1]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    $pin disconnect
+    $pin connect $parent
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    incr climbed
+    {*}$estimate
+    set gap [test_clock_gap]
+  }
+  utl::info FLW 80 [format "the mux's clk input climbed %d buffers up the clk tree" $climbed]
+}
+
+proc balance_test_clock {estimate} {
+  climb_test_clock $estimate
+  lassign [balance_mux_input A1 test_clock_delay test_clock_gap $estimate] changed gap
+  utl::info FLW 78 [format "%d delay buffers changed ahead of the mux's clk input, clk leads the AXI4-Lite domain by %.1f ps in the scan modes" \
+    $changed $gap]
+  return $gap
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The functional constraints, with the static test inputs given freed, as
+# load_timing sets them, but read as the mode func, so that capture can
+# join as a second mode. A session without corners gets a scene for it.
+proc load_top_timing {free_inputs} {
+  read_mode_constraints $::env(SDC) func
+  if {[get_full_name [lindex [get_scenes] 0]] eq "default"} {
+    define_scene func -mode func -liberty [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)]
+  }
+  foreach port $free_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  if {"scan_en" in $free_inputs} {
+    set shift_period [expr {10 * [get_property [get_clocks clk] period]}]
+    set_max_delay $shift_period -from [get_ports scan_en]
+    set_max_delay $shift_period -to [get_pins -quiet */SI]
+    set_max_delay $shift_period -to [get_pins -quiet */scan_in*]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Constraints of one mode, which must match every object they name, as
+# read_constraints has it; later commands go to that mode.
+proc read_mode_constraints {sdc mode} {
+  utl::teeStringBegin
+  read_sdc -mode $mode $sdc
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
+  if {[llength $unmatched]} {
+    utl::error FLW 1 "[llength $unmatched] constraints of $sdc match nothing:\n[join $unmatched \n]"
+  }
+  set_mode $mode
+}
+
+# The kit has one set of RC rules, so every scene of both modes reads the
+# same SPEF, through a file as extract_corners writes it.
+proc extract_top_corners {spef} {
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+
+# In capture the test mux feeds the AXI4-Lite domain from clk, whose paths
+# must then close at 1.0 ns, where the functional modes give them 2.0 ns.
+# The capture constraints are read as a mode of their own beside the
+# functional one, with a scene at each corner given, so that every repair
+# weighs both. Each scene is a name and its libraries.
+proc add_capture_mode {scenes} {
+  read_mode_constraints $::env(CAPTURE_SDC) capture
+  foreach {name libraries} $scenes {
+    define_scene $name -mode capture -liberty $libraries
+  }
+  set_mode func
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_wire_rc -clock -layer M5
+  }
+}
+
+# Behind the tree, capture is timed at both corners.
+proc add_capture_corners {} {
+  add_capture_mode [list \
+    ss_capture [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] \
+    ff_capture [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)]]
+}
 # ----------------------------------------------------------------------------
 # Slack by corner
 # ----------------------------------------------------------------------------
@@ -334,7 +475,7 @@ proc balance_partitions {estimate} {
     {*}$estimate
     set arrival [get_property [get_pins $name] arrival_max_rise]
 
-    while {$arrival < $target - $half && $count < 12} {
+    while {$arrival < $target - $half && $count < 24} {
       set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name] \
         -location $location \
         -buffer_name [$macro getName]_clock_delay -net_name [$macro getName]_clock_delay]
