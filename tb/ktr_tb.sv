@@ -72,9 +72,10 @@ module ktr_tb;
   logic        clk;
   logic        aclk;
   logic        tck;
-  bit          clocks_on = 1'b0;
-  bit          tck_on    = 1'b0;
-  int unsigned cycle     = 0;
+  bit          clocks_on    = 1'b0;
+  bit          aclk_stopped = 1'b0;
+  bit          tck_on       = 1'b0;
+  int unsigned cycle        = 0;
 
   // aclk rises with every second clk rising edge. The bench drives inputs at
   // the falling edge of clk and reads outputs in the time step of the next
@@ -86,7 +87,7 @@ module ktr_tb;
     wait (clocks_on);
     forever begin
       clk   = 1'b1;
-      aclk  = !aclk;
+      aclk  = aclk_stopped ? 1'b0 : !aclk;
       cycle = cycle + 1;
       #(period_ns / 2);
       clk = 1'b0;
@@ -1319,6 +1320,27 @@ module ktr_tb;
     end
     wait_completions();
 
+    // Rotation after an idle bank: the requester after the one served last
+    // goes first. A gap of one more cycle moves the arbitration by one
+    // cycle against the last grant.
+    for (int b = 0; b < BANKS; b++)
+      for (int gap = 0; gap < 2; gap++) begin
+        int last_port;
+        last_port = (b + 3 * gap) % 4;
+        id = lookup(last_port, tags[b], slot[tags[b]].nsid, 1'b0);
+        wait_lookup(id);
+        wait_cycles(gap);
+        ids.delete();
+        for (int k = 1; k < 4; k++)
+          ids.push_back(lookup((last_port + k) % 4, tags[b], slot[tags[b]].nsid, 1'(k % 2)));
+        wait_all_lookups();
+        for (int k = 1; k < ids.size(); k++)
+          check(lookups[ring(ids[k])].first_edge > lookups[ring(ids[k - 1])].first_edge,
+                $sformatf("bank %0d after port %0d: port %0d served before port %0d", b, last_port,
+                          lookups[ring(ids[k])].port, lookups[ring(ids[k - 1])].port));
+      end
+    wait_completions();
+
     // Two lookups of a slot that already holds one command, one served and
     // one with the wrong namespace, while another slot of the bank is
     // released in every cycle. Every release finds a zero count, and the
@@ -2142,6 +2164,97 @@ module ktr_tb;
       check_slot(q);
       check_slot(p);
     end
+
+    // Replay age across banks: bank 7's eight replays on port 2 go out one
+    // per stream window, and bank 0's replay on port 1 is raised while they
+    // run. Replays are granted one at a time, oldest first, so bank 0's may
+    // only follow a bank-7 grant, or come in the few cycles after one before
+    // bank 7 raises its next head. The second trial releases bank 0 half a
+    // window later.
+    for (int trial = 0; trial < 2; trial++)
+      replay_age_trial(trial ? q : p, trial ? bank_tag(0, 1) : s, 15 * trial);
+  endtask
+
+  // Most cycles from an older replay's first beat to the younger one's. A
+  // bank raises its next head a few cycles after each grant, and a younger
+  // replay raised before that may go out at once.
+  localparam int REPLAY_FOLLOW = 10;
+
+  task automatic replay_age_trial(int older_tag, int younger_tag, int delay);
+    int older [$];
+    int younger;
+    int id;
+    int answered;
+    int edge_index;
+    int preceding;
+    int following;
+
+    hold_command(3, older_tag);
+    hold_command(3, younger_tag);
+    reg_write(REG_INVALIDATE, 32'(older_tag));
+    wait_slot_pending(older_tag);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      id = lookup(2, older_tag, slot[older_tag].nsid, 1'(i % 2));
+      lookups[ring(id)].may_reorder = 1'b1;
+      expect_outcome(id, allow(ST_INVALID), ANY);
+      older.push_back(id);
+    end
+    while (!lookups[ring(older[QUEUE_DEPTH - 1])].accepted)
+      @(posedge clk);
+    wait_cycles(STREAM_BEATS + 10);
+    complete(3, older_tag);
+    wait_invalidate_idle(0, "the older replays' INVALIDATE");
+    invalidate(older_tag);
+
+    // The younger slot waits for its own INVALIDATE behind a held command
+    reg_write(REG_INVALIDATE, 32'(younger_tag));
+    wait_slot_pending(younger_tag);
+    younger = lookup(1, younger_tag, slot[younger_tag].nsid, 1'b0);
+    lookups[ring(younger)].may_reorder = 1'b1;
+    expect_outcome(younger, allow(ST_INVALID), ANY);
+    wait_cycles(STREAM_BEATS);
+
+    // Release it at a fixed point of bank 7's replay window
+    answered = 0;
+    foreach (older[i])
+      if (finished(older[i]))
+        answered++;
+    check(answered < QUEUE_DEPTH - 2, "older replays nearly over when the younger one was to be raised");
+    preceding = answered;
+    while (answered == preceding) begin
+      @(posedge clk);
+      answered = 0;
+      foreach (older[i])
+        if (finished(older[i]))
+          answered++;
+    end
+    wait_cycles(delay);
+    complete(3, younger_tag);
+    wait_lookup(younger, 2000);
+    foreach (older[i])
+      wait_lookup(older[i], 2000);
+    wait_invalidate_idle(0, "the younger replay's INVALIDATE");
+    invalidate(younger_tag);
+
+    preceding = -1;
+    following = -1;
+    foreach (older[i]) begin
+      edge_index = lookups[ring(older[i])].first_edge;
+      if (edge_index < lookups[ring(younger)].first_edge && edge_index > preceding)
+        preceding = edge_index;
+      if (edge_index > lookups[ring(younger)].first_edge && following < 0)
+        following = edge_index;
+    end
+    note($sformatf("replay of bank %0d answered %0d cycles after one of bank %0d", younger_tag % BANKS,
+                   lookups[ring(younger)].first_edge - preceding, older_tag % BANKS));
+    check(preceding >= 0 && following >= 0, "younger replay not answered between two older ones");
+    if (preceding >= 0 && following >= 0)
+      check(lookups[ring(younger)].first_edge - preceding <= REPLAY_FOLLOW,
+            $sformatf("bank %0d replay answered %0d cycles after one of bank %0d, ahead of an older replay",
+                      younger_tag % BANKS, lookups[ring(younger)].first_edge - preceding, older_tag % BANKS));
+    wait_completions();
+    check_slot(older_tag);
+    check_slot(younger_tag);
   endtask
 
   // ==========================================================================
@@ -2317,6 +2430,39 @@ module ktr_tb;
     reg_write(REG_ERR_UNSUPPORTED, 32'h0);
     expected_unsupported = 0;
 
+    // Reads and clears in one cycle under unsupported lookups on every port.
+    // Each read returns the events before its clear and the counter keeps
+    // the events from the clear on, so the reads and the final value add up
+    // to every event.
+    begin
+      int events_read;
+      int clears;
+      events_read = 0;
+      clears      = 0;
+      wait_cycles(8);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 60; i++)
+          void'(lookup(p, TAGS + 4 * i + p, 32'h0, 1'(i % 2), 2 * p));
+      wait_cycles(20);
+      for (int k = 0; k < 6; k++) begin
+        write_read_together(REG_ERR_UNSUPPORTED, 32'h0, read_data, same_cycle);
+        if (same_cycle) begin
+          events_read += int'(read_data);
+          clears++;
+        end
+        wait_cycles(3 + k);
+      end
+      wait_all_lookups();
+      wait_cycles(20);
+      reg_read(REG_ERR_UNSUPPORTED, value);
+      check(clears == 6, $sformatf("only %0d of 6 counter reads came in the cycle of the clear", clears));
+      check(events_read + int'(value) == expected_unsupported,
+            $sformatf("counter reads across clears add up to %0d plus %0d, %0d events", events_read, value,
+                      expected_unsupported));
+      reg_write(REG_ERR_UNSUPPORTED, 32'h0);
+      expected_unsupported = 0;
+    end
+
     // Counters hold their value under partial strobes
     complete(1, TAGS);
     wait_completions();
@@ -2443,6 +2589,32 @@ module ktr_tb;
                                                   after[1], after[0]));
   endtask
 
+  // AXI4-Lite read driven on clk edges, for scan_mode high with aclk stopped
+  task automatic clk_domain_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
+                                 output bit answered);
+    bit address_taken;
+    answered      = 1'b0;
+    address_taken = 1'b0;
+    to_drive_point();
+    axi.araddr  = addr;
+    axi.arvalid = 1'b1;
+    axi.rready  = 1'b1;
+    for (int i = 0; i < 40 && !answered; i++) begin
+      #(period_ns * 0.4);
+      if (address_taken && axi.rvalid === 1'b1) begin
+        answered = 1'b1;
+        data     = axi.rdata;
+        resp     = axi.rresp;
+      end
+      if (axi.arvalid && axi.arready === 1'b1)
+        address_taken = 1'b1;
+      #(period_ns * 0.6);
+      if (address_taken)
+        axi.arvalid = 1'b0;
+    end
+    axi.idle();
+  endtask
+
   task automatic test_tap();
     bit [3:0]              ir;
     bit [BIST_DR_BITS-1:0] captured;
@@ -2536,6 +2708,37 @@ module ktr_tb;
     tap.shift_dr(2, '0, tap_out);
     check(tap_out[1:0] == 2'b00, "bist_mode still set after the run");
 
+    // A start updated less than one clk cycle before trst_n falls has not
+    // reached the core, and trst_n alone must drop it. tck stops at the
+    // Update-DR edge. Both clocks keep to a 100 ps grid in this run, so no
+    // clk edge falls in the 10 ps before trst_n.
+    tap.shift_ir(IR_BIST, ir);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    begin
+      logic tdo_value;
+      logic enable_value;
+      int   update_cycle;
+      tap.step(1'b1, 1'b0, tdo_value, enable_value);
+      tap.move(1'b1);
+      tap.move(1'b0);
+      tck_on       = 1'b0;
+      update_cycle = int'(cycle);
+      #(period_ns / 100);
+      tap.trst_n = 1'b0;
+      check(int'(cycle) == update_cycle, "a clk edge fell between Update-DR and trst_n");
+      #(tck_period_ns);
+      tap.trst_n = 1'b1;
+    end
+    wait_cycles(300);
+    reg_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a start cut off by trst_n after Update-DR", 32'h3);
+    reg_expect(REG_STATUS, 0, "STATUS after a start cut off by trst_n after Update-DR", 32'h18);
+    #(tck_period_ns / 3);
+    tck_on = 1'b1;
+    tap.move(1'b0);
+    tap_expect_idcode("after trst_n at Update-DR");
+
     // A TAP start updated while the core is in reset cannot be taken, and
     // trst_n must drop it before the core comes out. The register is
     // loaded before the reset, while the capture still shows done.
@@ -2570,6 +2773,22 @@ module ktr_tb;
     wait_cycles(20);
     tap.shift_dr(2, '0, tap_out);
     check(tap_out[1:0] == 2'b01, $sformatf("SCAN_MODE captures %b with scan_mode high", tap_out[1:0]));
+
+    // The AXI4-Lite registers run on clk while scan_mode is high, so a read
+    // is answered with aclk stopped
+    aclk_stopped = 1'b1;
+    wait_cycles(4);
+    begin
+      bit [31:0] data;
+      bit [1:0]  resp;
+      bit        answered;
+      clk_domain_read(REG_ID, data, resp, answered);
+      check(answered && resp == RESP_OKAY && data == ID_VALUE,
+            $sformatf("ID read on clk with scan_mode high: answered %b response %0d data 0x%08h", answered,
+                      resp, data));
+    end
+    aclk_stopped = 1'b0;
+    wait_cycles(4);
     scan_mode = 1'b0;
     wait_cycles(20);
     outputs_checked = 1'b0;
@@ -2867,7 +3086,16 @@ module ktr_tb;
   // ==========================================================================
 
   // A port transfer held through a reset must be accepted at the first edge
-  // at which its ready is high, within 6 cycles of the release
+  // at which its ready is high, within 6 cycles of the release. The two
+  // synchronizer stages and the two plain flops hold the core in reset
+  // through the fourth edge after rst_n rises, so no port may take a
+  // transfer before the fifth.
+  localparam int FIRST_TRANSFER_EDGE = 5;
+
+  function automatic bit first_transfer_in_window(int accept_edge, int release_cycle);
+    return accept_edge - release_cycle >= FIRST_TRANSFER_EDGE && accept_edge - release_cycle <= 6;
+  endfunction
+
   task automatic check_first_transfer(int id, int release_cycle, string what);
     int waited;
     waited = 0;
@@ -2875,7 +3103,7 @@ module ktr_tb;
       @(posedge clk);
       waited++;
     end
-    check(lookups[ring(id)].accepted && lookups[ring(id)].accept_edge - release_cycle <= 6,
+    check(lookups[ring(id)].accepted && first_transfer_in_window(lookups[ring(id)].accept_edge, release_cycle),
           $sformatf("%s: first lookup accepted %0d cycles after the release", what,
                     lookups[ring(id)].accept_edge - release_cycle));
   endtask
@@ -2923,12 +3151,12 @@ module ktr_tb;
       first[p] = presenting[p];
     for (int p = 0; p < 4; p++)
       check_first_transfer(first[p], release_cycle, what);
-    check(completion_edge[1] > release_cycle && completion_edge[1] - release_cycle <= 6,
+    check(first_transfer_in_window(completion_edge[1], release_cycle),
           $sformatf("%s: completion accepted %0d cycles after the release", what,
                     completion_edge[1] - release_cycle));
     while (inject_beats == beats_before && int'(cycle) - release_cycle < 40)
       @(posedge clk);
-    check(inject_beats > beats_before && inject_edge - release_cycle <= 6,
+    check(inject_beats > beats_before && first_transfer_in_window(inject_edge, release_cycle),
           $sformatf("%s: injection header accepted %0d cycles after the release", what,
                     inject_edge - release_cycle));
     wait_all_lookups();
