@@ -333,6 +333,7 @@ ci:
 signoff:
 	$(MAKE) --no-print-directory signoff-bank
 	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory scan-views
 	$(MAKE) --no-print-directory -k checks
 
 .PHONY: signoff

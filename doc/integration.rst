@@ -165,7 +165,8 @@ Netlist                  ``ktr_top``, ``ktr_bank``     Final Verilog with scan a
 SPEF                     ``ktr_top``, ``ktr_bank``     One file per corner
 SDC                      ``ktr_top``                   One file per mode (``func``, ``shift``,
                                                        ``capture``, ``mbist``)
-Scan-chain definition    ``ktr_top``                   Order, length and inversion of every chain. The
+Scan-chain definition    ``ktr_top``, ``ktr_bank``     Order, length and inversion of every chain, traced
+                                                       from the final DEF (``make scan-views``). The
                                                        library's scan flop has only an inverted output,
                                                        so a chain can invert
 TAP and register maps    ``ktr_top``                   The interface specification, sections 6 and 7

@@ -92,6 +92,31 @@ $(TOP_DIR)/final/ktr_top.gds: $(TOP_DIR)/final/ktr_top.def $(TOP_LYT) $(TOP_BANK
 gds-top: $(TOP_DIR)/final/ktr_top.gds
 
 # ----------------------------------------------------------------------------
+# Scan-chain definitions
+# ----------------------------------------------------------------------------
+
+# Order, length and inversion of every chain, traced from each level's
+# final DEF. The top counts each partition with its own chain of the same
+# number.
+SCAN_TRACE = openroad -no_splash -no_init -exit scripts/scan_chains.tcl
+
+$(BANK_DIR)/final/ktr_bank.chains: $(BANK_DIR)/final/ktr_bank.def scripts/scan_chains.tcl
+	@echo "ktr_bank scan-chain definition"
+	@DEF=$< CHAINS=$@ CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(SRAM_LEF)' \
+	  $(SCAN_TRACE) > $(@D)/chains.log 2>&1 || { grep -v '^\[INFO' $(@D)/chains.log; rm -f $@; exit 1; }
+	@grep '^scan chains' $(@D)/chains.log
+
+$(TOP_DIR)/final/ktr_top.chains: $(TOP_DIR)/final/ktr_top.def $(BANK_DIR)/final/ktr_bank.chains \
+    scripts/scan_chains.tcl
+	@echo "ktr_top scan-chain definition"
+	@DEF=$< CHAINS=$@ PARTITION_CHAINS=$(BANK_DIR)/final/ktr_bank.chains CELL_LEFS='$(CELL_LEFS)' \
+	  MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' \
+	  $(SCAN_TRACE) > $(@D)/chains.log 2>&1 || { grep -v '^\[INFO' $(@D)/chains.log; rm -f $@; exit 1; }
+	@grep '^scan chains' $(@D)/chains.log
+
+scan-views: $(BANK_DIR)/final/ktr_bank.chains $(TOP_DIR)/final/ktr_top.chains
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -125,4 +150,4 @@ ir-mbist-top:
 	  -D bank_views=$(TOP_BANK_VIEWS) --only power,ir -j $(IR_JOBS) --out $(TOP_IR_MBIST_OUT); \
 	  status=$$?; $(call power_figures,$(TOP_IR_MBIST_OUT)); exit $$status
 
-.PHONY: cts-top route-top eco-top finish-top gds-top signoff-top ir-top ir-mbist-top
+.PHONY: cts-top route-top eco-top finish-top gds-top scan-views signoff-top ir-top ir-mbist-top
