@@ -197,11 +197,13 @@ TOP_SDC_FILES = $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))ktr_top_*.tc
 # The layout times capture beside the functional mode, since the AXI4-Lite
 # domain runs at clk's period there.
 TOP_CAPTURE_SDC ?= constraints/ktr_top_capture.sdc
+TOP_SHIFT_SDC   ?= constraints/ktr_top_shift.sdc
 
 # The partitions enter as their abstract and slow-corner model.
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' \
   MACRO_LEFS='$(BANK_DIR)/views/ktr_bank.lef' MACRO_LIBS='$(BANK_DIR)/views/ktr_bank_ss.lib' \
   DONT_USE='$(DONT_USE)' STAGE_DIR=$(TOP_DIR)/place SDC=$(TOP_SDC) CAPTURE_SDC=$(TOP_CAPTURE_SDC) \
+  SHIFT_SDC=$(TOP_SHIFT_SDC) \
   BANK_CHAINS=$(BANK_DIR)/place/scan_chains.txt
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ TOP_BANK_GDS   ?= $(BANK_DIR)/final/ktr_bank.gds
 TOP_THREADS    ?= 4
 
 TOP_LATE_FLOW = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/corners.tcl \
-                flow/lib/figures.tcl flow/lib/partitions.tcl $(TOP_CAPTURE_SDC)
+                flow/lib/figures.tcl flow/lib/partitions.tcl $(TOP_CAPTURE_SDC) $(TOP_SHIFT_SDC)
 TOP_LATE_VIEWS = $(TOP_BANK_VIEWS)/ktr_bank.lef $(TOP_BANK_VIEWS)/ktr_bank_ss.lib \
                  $(TOP_BANK_VIEWS)/ktr_bank_ff.lib
 TOP_LATE_LIBS = $(CELL_LEFS) $(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE)

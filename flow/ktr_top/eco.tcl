@@ -12,6 +12,7 @@ read_top_corner_libraries
 open_top_layout $::env(INPUT_DB)
 load_top_tree_timing
 add_capture_corners
+add_shift_corner
 extract_top_corners [stage_file before spef]
 report_stage before
 
@@ -26,7 +27,7 @@ proc misses {} {
   set limits [regexp -all {VIOLATED} $report]
   return [list [worst_slack -max] \
     [expr {min([worst_at ss min], [worst_at ss_capture min])}] \
-    [expr {min([worst_at ff min], [worst_at ff_capture min])}] $limits]
+    [expr {min([worst_at ff min], [worst_at ff_capture min], [worst_at ff_shift min])}] $limits]
 }
 
 set before [misses]
@@ -173,7 +174,7 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   balance_test_clock keep_parasitics
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 3
-  repair_timing -setup -setup_margin 3
+  repair_timing -setup -setup_margin 15
   lock_unchanged $masters LOCKED
   detailed_placement
   lock_unchanged $masters PLACED
