@@ -132,11 +132,13 @@ report_hold_groups ff
 add_capture_corners
 estimate_parasitics -global_routing
 
-# Setup only: hold waits for extracted wires in the ECO. Repaired on this
-# estimate, which put the clock 250 ps later at the AXI4-Lite and port
-# registers than extraction did, hold took 10,375 buffers, and the routed
-# layout then met hold by up to 230 ps on input paths that missed setup.
-repair_timing -setup -setup_margin 10
+# Setup only, and without threshold swaps: hold waits for extracted wires
+# in the ECO. Repaired on this estimate, which put the clock 250 ps later
+# at the AXI4-Lite and port registers than extraction did, hold took
+# 10,375 buffers, and the routed layout then met hold by up to 230 ps on
+# input paths that missed setup. Swaps on the same estimate took the SLVT
+# share to 29 % before the ECO.
+repair_timing -setup -setup_margin 10 -skip_vt_swap
 detailed_placement
 check_placement -verbose
 

@@ -279,37 +279,7 @@ proc test_clock_gap {} {
   return [expr {$core_mean - $axi_mean}]
 }
 
-# The tree may deliver clk to A1 later than the domain needs, so A1 first
-# climbs the tree, one buffer at a time, until the domain no longer lags;
-# a buffer left without loads goes.
-proc climb_test_clock {estimate} {
-  set half 16.0
-  set climbed 0
-  set gap [test_clock_gap]
-  while {$gap < -$half && [first_mux_delay A1] eq "" && $climbed < 12} {
-    set pin [aclk_mux_pin A1]
-    set net [$pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set buffer [$driver getInst]
-    set parent [[$buffer findITerm A] getNet]
-    $pin disconnect
-    $pin connect $parent
-    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
-    incr climbed
-    {*}$estimate
-    set gap [test_clock_gap]
-  }
-  utl::info FLW 80 [format "the mux's clk input climbed %d buffers up the clk tree" $climbed]
-}
-
 proc balance_test_clock {estimate} {
-  climb_test_clock $estimate
   lassign [balance_mux_input A1 test_clock_delay test_clock_gap $estimate] changed gap
   utl::info FLW 78 [format "%d delay buffers changed ahead of the mux's clk input, clk leads the AXI4-Lite domain by %.1f ps in the scan modes" \
     $changed $gap]
