@@ -5,13 +5,13 @@
 CHECKS        ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 
-# The placed levels by default; a routed DEF and netlist can be given
+# The routed levels by default; a placed DEF and netlist can be given
 # instead, as long as both come from one stage.
-BANK_CHECK_DEF     ?= $(BUILD)/ktr_bank/place/ktr_bank.def
-BANK_CHECK_NETLIST ?= $(BUILD)/ktr_bank/place/detail.v
-TOP_CHECK_DEF      ?= $(BUILD)/ktr_top/place/ktr_top.def
-TOP_CHECK_NETLIST  ?= $(BUILD)/ktr_top/place/detail.v
-BANK_CHECK_LEF     ?= $(BUILD)/ktr_bank/views/ktr_bank.lef
+BANK_CHECK_DEF     ?= $(BUILD)/ktr_bank/final/ktr_bank.def
+BANK_CHECK_NETLIST ?= $(BUILD)/ktr_bank/final/ktr_bank.v
+TOP_CHECK_DEF      ?= $(BUILD)/ktr_top/final/ktr_top.def
+TOP_CHECK_NETLIST  ?= $(BUILD)/ktr_top/final/ktr_top.v
+BANK_CHECK_LEF     ?= $(BUILD)/ktr_bank/final/views/ktr_bank.lef
 
 OPENROAD_CHECK = openroad -threads $(CHECK_THREADS) -no_splash -no_init -exit
 
@@ -258,8 +258,12 @@ test-flat-timing:
 
 # reset-check and test-reset-check stand in tools/sim.mk. Run with -k to
 # see every miss.
-checks: scan-sim-bank scan-sim-top stats-bank stats-top reset-check mbist-gate flat-timing
+# The reset check also runs on the routed netlists of both levels.
+reset-check-routed: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory reset-check NETLIST='$(TOP_CHECK_NETLIST) $(BANK_CHECK_NETLIST)'
+
+checks: scan-sim-bank scan-sim-top stats-bank stats-top reset-check reset-check-routed mbist-gate flat-timing
 
 test-checks: test-scan-sim test-stats test-reset-check test-mbist-gate test-flat-timing
 
-.PHONY: checks test-checks
+.PHONY: checks test-checks reset-check-routed
