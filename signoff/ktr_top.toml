@@ -106,7 +106,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_top_*", "scan_lockup_axi_*"]
-reason = "lockup latches where a chain crosses between clock trees: one stands where a top segment passes from the AXI4-Lite tree to the core tree, and one ahead of the chain-end flop where a segment ends on the AXI4-Lite tree"
+reason = "lockup latches where a chain crosses between clock trees: one stands at each change between the core and AXI4-Lite trees in a top segment, a segment's first AXI4-Lite flop included, and one ahead of the chain-end flop where a segment ends on the AXI4-Lite tree"
 
 [[macro]]
 name   = "ktr_bank"

@@ -261,18 +261,23 @@ for {set n 0} {$n < $chains} {incr n} {
   }
 
   # Top segment
-  # u_bank7's chain ends on its lockup latch, which holds for the first
-  # top flop of either tree. A latch on the tree left goes at each change of
-  # trees, and ahead of the chain-end flop if the segment ends on the
+  # u_bank7's chain ends on its lockup latch on the partition clock, which
+  # holds for a first flop on the core tree. A latch on the tree left goes
+  # at each change of trees, the first AXI4-Lite flop included, since a
+  # path from the partition's pin straight into that tree would cross
+  # clocks through a pin whose setup the constraints leave untimed. One
+  # more goes ahead of the chain-end flop if the segment ends on the
   # AXI4-Lite tree.
-  set domain {}
+  set domain $core_clock
+  set changes 0
   foreach flop $members {
     set root [dict get $roots $flop]
-    if {$domain ne "" && $root ne $domain} {
-      set link [odb::dbNet_create $block scan_link_axi_$n]
-      set latch [lockup_latch scan_lockup_axi_$n $domain $net $link]
+    if {$root ne $domain} {
+      set link [odb::dbNet_create $block scan_link_axi_${n}_$changes]
+      set latch [lockup_latch scan_lockup_axi_${n}_$changes $domain $net $link]
       place_near $latch [$flop getBBox]
       set net $link
+      incr changes
     }
     set net [link_chain [list $flop] $net]
     set domain $root
