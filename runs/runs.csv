@@ -60,3 +60,8 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-26,ktr_top,48,clock tree,-0.110,-43.962,0.001,,,7509,55932,2026-12-26-top-band-clock-route
 2026-12-26,ktr_top,48,detailed route,-0.087,-3.817,-0.025,0,2,7509,55932,2026-12-26-top-band-clock-route
 2026-12-26,ktr_top,48,ECO locked,-0.001,-0.001,0.006,0,0,7630,57144,2026-12-26-top-band-clock-route
+2026-12-26,ktr_top,48,ECO (run K),-0.069,-2.420,0.009,0,0,7756,57086,2026-12-26-top-chains-modes-grid
+2026-12-26,ktr_top,48,ECO rebalanced (run L),-0.001,-0.006,0.004,0,0,7261,51729,2026-12-26-top-chains-modes-grid
+2026-12-26,ktr_top,48,clock tree (run M3),-0.445,-455.525,-0.481,,,6880,46434,2026-12-26-top-chains-modes-grid
+2026-12-26,ktr_top,48,detailed route (run M3),-0.371,-18.604,-0.079,0,0,6880,46434,2026-12-26-top-chains-modes-grid
+2026-12-26,ktr_top,48,ECO (run M3),0.013,0.000,0.004,0,0,7478,53832,2026-12-26-top-chains-modes-grid

@@ -14,38 +14,42 @@ AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have
-had a whole sign-off run. The partition passes every check but `mutants`
-(25 of 30 caught, 85 % needed), for which the testbench has since been
-strengthened; the top's run is summarized in the table and in
-`signoff/pending`, which lists every miss with its figure. RTL is frozen
-(section below). The figures come from the runs recorded in `runs/`, made
-on the commits up to 66c5f4b (partition layout and sign-off at 06bd874,
-top layout at 336a68d, bench and mutants at 66c5f4b); the run table is
-`runs/runs.csv` and the recorded sign-off figures are `runs/signoff.csv`.
+The design is **not signed off**. The partition (`ktr_bank`) is: its
+whole sign-off run ends `SIGNOFF PASS ktr_bank: 27 passed`, on commit
+858abfb as on aae1176. The top (`ktr_top`) is routed to GDS as run M3 of
+the flow at commit 719cb84; its whole sign-off run was cut off at landing,
+and the table gives what that run and the own checks reported on M3. The
+current flow differs from M3 only by a lockup latch ahead of a top
+segment's first AXI4-Lite flop (e44c240), which CI judges on the placed
+top. Every known miss stands in `signoff/pending` with its figure. RTL is
+frozen (section below). The figures come from the runs recorded in `runs/`
+(this pass: the record of the top's chain order, capture mode, clocks and
+grid); the run table is `runs/runs.csv` and the recorded sign-off figures
+are `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Testbench, eleven runs | BENCH PASS | all pass, about 40 s in Verilator; sign-off `bench` 14 of 14 (partition), 16 of 16 (top) | `make bench`, whole sign-off runs |
+| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition), 16 of 16 (top) | whole sign-off runs |
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
-| Coverage | 90% of lines and branches, in CI | partition 98.8%, 98.1%; in `make ci` since 6539f8a | partition whole run |
-| Mutants | 85% of 30, 70% of 20 in control | partition whole run 25 of 30 (83.3%); with the strengthened bench `--only mutants` catches 30 of 30 and 20 of 20; top 26 of 30 and passes, with four survivors in its own logic | sign-off runs |
+| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; partition 30 of 30, control passes | whole sign-off runs |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
-| Top size | about 19,000 own instances | 29,302 at synthesis, 57,144 routed | top band, clock and route record |
+| Top size | about 19,000 own instances | 29,248 at synthesis, 53,832 routed | run M3 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
-| Top timing | no negative slack, every mode, SS and FF | flow after ECO: setup -1.1 ps, hold +5.8 ps FF; flat (own check): func SS -49 ps, shift and capture hold -418 ps on AXI4-Lite inputs | top record, `make flat-timing` |
-| SLVT share | at most 28% | partition 5.5%, top 22.7% | own check `stats-*` |
-| Hold buffers | under 10% of cell area | partition 5.1%, top 11.6%: open | own check `stats-*` |
+| Top timing | no negative slack, every mode, SS and FF | flow after the ECO: setup +13.2 ps, hold +3.6 ps over func, capture and shift; sign-off on M3: func, capture and mbist SS setup -10.2 ps (north-row partition outputs), func FF hold -15.3 ps on `inj_data` inputs | run M3, top whole run |
+| Flat timing (own check) | as above | func and mbist SS setup -11.4 ps (21 ends, north-row partition outputs), capture SS -12.3 ps, FF hold -15.6 ps on `inj_data` inputs | `make flat-timing` on M3 |
+| SLVT share | at most 28% | partition 5.5%, top 15.8% | own check `stats-*` |
+| Hold buffers | under 10% of cell area | partition 5.1%, top 9.0% | own check `stats-*` |
 | Partition IR drop | at most 0.7% under both loads | 0.59% under MBIST (57.9 mW), 0.32% under the workload (19.7 mW), TT | `make ir-mbist-bank`, `make ir-bank` |
-| Top IR drop | at most 1.7% under both loads | MBIST: 10.3% VDD, 15.4% VSS (471 mW); workload: 3.5% VDD, 5.2% VSS; both worst at the north-row partitions: open | `make ir-mbist-top`, top whole run |
-| Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844 | own check `stats-*` |
+| Top IR drop | at most 1.7% under both loads | MBIST on M3: 2.27% VDD, 2.19% VSS (470.7 mW; was 10.3% and 15.4%); workload not reported on the new grid (was 3.5% and 5.2%): open | top whole run, `make ir-mbist-top` |
+| Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
 | Scan shift simulation | all 16 chains | pass on both routed levels | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 5.13%, top 5.09% (both routed): open | own check `stats-*` |
+| Scan wire share | at most 5% | partition 5.13%, top 5.47% (both routed): open | own check `stats-*` |
 | MBIST through the TAP | all 48 macros pass | pass on the routed top netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL (240 cycles) | own check `reset-check` |
-| DRC and LVS | clean | partition: 0 markers, DRC and LVS pass; top: 0 router markers, DRC passes on 544 of 2,720 windows, LVS passes (partitions traced to their pins) | whole sign-off runs |
+| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | partition: DRC and LVS pass; top: router 0 markers after the ECO; LVS passes on M3, whose DRC was cut off at landing | whole sign-off runs |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
@@ -55,38 +59,45 @@ SRAM macros.
 
 ### RTL freeze
 
-The RTL is frozen at 39f3215. The runs of this pass called for no RTL
-change: the crossing that the first top run reported on the BIST busy flag
-did not recur on the netlist that keeps every register. Line and branch
+The RTL is frozen at 39f3215 and has not changed since. Line and branch
 coverage is checked in CI. From here an RTL change needs a reason from a
 report, a review or a failing test, and the record that gives it.
 
 ### Open work
 
-- Top timing at sign-off: func SS setup -48 ps at 219 ends (north-row
-  partitions into the crossbar), capture SS setup -685 ps (the AXI4-Lite
-  domain clocked from `clk` at 1 ns), shift and capture hold -421 ps and
-  removal -404 ps on the AXI4-Lite inputs, whose registers the test mux's
-  delay chain clocks late.
-- Top electrical: `bist_mode` reaches the partitions with up to 1.65 ns of
-  slew behind its dont-touch buffer.
-- Top IR drop under both loads (up to 15.4% at the north row, which the
-  grid reaches only through M7 straps on the partitions' M6 pins) and the
-  hold-buffer share (11.6%).
-- Top `equiv` and `rtl`: the block chains enter `u_bank0` through the top
-  segment, which the RTL does not have, and sign-off can declare inserted
-  scan only at ports. The chains will run through the partitions first and
-  then the top segment, which keeps every partition pin as the RTL has it.
-- Scan wire share, 5.13% and 5.09% against 5%.
-- Top clocks: 171 ps of tree slew at the chain-end flops (limit 60 ps at
-  TT) and 453 ps of port skew in capture.
-- The partition's whole run on this commit: the last one failed only
-  `mutants`, which passes (`--only mutants`) with the strengthened bench.
-  The top's `levels` check waits for that run, and its `record` for a
-  signed-off top.
-- The top's four surviving mutants (`clear_unsup_seen_q`, the core reset
-  synchronizer's first stage, the TAP's `start_req` reset, the AXI4-Lite
-  clock mux select) need better tests.
+- Top timing at sign-off, run M3: SS setup -10.2 ps on north-row
+  partition outputs into the band, and FF hold -15.3 ps on `inj_data`
+  inputs, where the flow saw +13.2 ps and +3.6 ps. The flow reads its
+  constraints before extraction, so its port budgets count from another
+  reference register than sign-off's; it should read them again on the
+  extracted wires, and the ECO should aim further past zero.
+- Top electrical: 16 pins over the 320 ps slew limit, at the far ends of
+  the scan and TAP port nets that run from the strip above the north row
+  over the partitions to the band, where no row can hold a repeater. A
+  first try at buffering them at the foot of the channel made one net
+  worse (1.13 ns) and was withdrawn.
+- Top `constrained`: run M3 predates the lockup latch ahead of a
+  segment's first AXI4-Lite flop (e44c240), so two scan paths from
+  `u_bank7/scan_out` into the AXI4-Lite tree are unbounded there. The
+  placed top of the current flow passes; a routed layout of it has not
+  been judged.
+- Top IR drop under MBIST, 2.27% against 1.7% at the top: M8 is already at
+  the kit's widest strap and closest spacing, and the partitions' centres
+  stand 21 to 29 um from the nearest bump column. The abstract's supply
+  pins or the bump map's offset are the next levers. The workload load was
+  not judged on the new grid.
+- The top's whole sign-off run on M3 was cut off at landing; the checks
+  that had not reported are slack, electrical, clocks, corners, parasitics, grid, drc, macros, sdc, constrained, exceptions, ir, routing, levels, goals and record (DRC had judged about 200 of its 544 windows); those that did report passed: lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement, crossings, mutants, power and lvs.
+- In the ECO a partition pin with no delay buffer ahead of it can be made
+  neither earlier nor later; in M3 four partitions stayed 120 to 140 ps
+  ahead of their target, which costs hold buffers on their outputs.
+- Scan wire share, 5.13% (partition) and 5.47% (top) against 5%: the
+  partition order that the RTL fixes makes each block chain cross the die
+  between `u_bank3` and `u_bank4`.
+- The partition budgets in `doc/constraints.rst` still derive from a
+  450 um route, against about 570 um measured.
+- The top's record (`--record` of a signed-off run) waits for a clean
+  whole run.
 
 ## Documents
 
@@ -135,7 +146,9 @@ and the own checks), `make route-top gds-top` and the partition's
 `make ir-mbist-bank`, `make ir-top` and `make ir-mbist-top` (IR drop under
 each load), `make flat-timing` (flat timing across the hierarchy), `make
 bench` (the testbench in Verilator), `make model` (Murphi models, outside
-CI, needs the Debian package rumur), `make pictures`.
+CI, needs the Debian package rumur), `make scan-views` (the scan-chain definitions of both
+routed levels), `make -k checks` (the own checks on the routed levels),
+`make pictures`.
 
 Needed tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD, Verilator, Yosys, KLayout, Python 3, and the
