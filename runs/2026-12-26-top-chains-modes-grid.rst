@@ -142,8 +142,18 @@ not finish.
 
 Run M3 was judged by a whole sign-off run (``signoff run
 signoff/ktr_top.toml -j 6 --record``), which was cut off at landing.
-By then it had reported PASS on lock, size, design, structure, equiv, rtl, bench (16 of 16), coverage, gatesim (22 of 22), placement, crossings (13 of 13), mutants, power and lvs, with antenna, frozen and rebuilt not applicable. The checks slack, electrical, clocks, corners, parasitics, grid, drc, macros, sdc, constrained, exceptions, ir, routing, levels, goals and record had not reported; its DRC had reached about 200 of 544 windows.
-The timing reports that its sessions had written read:
+By then it had reported PASS on lock, size, design, structure, equiv, rtl, bench (16 of 16), coverage, gatesim (22 of 22), placement, crossings (13 of 13), mutants, power and lvs, with antenna, frozen and rebuilt not applicable, then parasitics and corners (pass), electrical (12 of 25 items, slew) and slack (89 of 96 items)::
+
+   fail setup/func/SS: -0.010223 ns (at least 0), u_bank7/lkp_ready to
+   u_req_port2.req_full_q$_DFFE_PP_/D; 15 of 15346 endpoints miss
+   fail hold/func/FF: -0.015329 ns (at least 0), inj_data[58] to
+   u_inject.frame_header[58]$_DFFE_PP_/D; 77 of 15486 endpoints miss
+   fail slew/func/SS: 15 pins over; worst rebuffer3649/A 0.4251 ns (at most 0.32)
+
+The checks clocks, grid, drc, macros, sdc, constrained, exceptions, ir,
+routing, levels, goals and record had not reported; DRC was still judging
+its 544 windows.
+Its timing reports read:
 
 =============== ============ =========== ========================================
 Mode, corner    Setup (ps)   Hold (ps)   Worst

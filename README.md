@@ -38,7 +38,7 @@ are `runs/signoff.csv`.
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
 | Top size | about 19,000 own instances | 29,248 at synthesis, 53,832 routed | run M3 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
-| Top timing | no negative slack, every mode, SS and FF | flow after the ECO: setup +13.2 ps, hold +3.6 ps over func, capture and shift; sign-off on M3: func, capture and mbist SS setup -10.2 ps (north-row partition outputs), func FF hold -15.3 ps on `inj_data` inputs | run M3, top whole run |
+| Top timing | no negative slack, every mode, SS and FF | flow after the ECO: setup +13.2 ps, hold +3.6 ps over func, capture and shift; sign-off on M3 (`slack` 89 of 96 items): func, capture and mbist SS setup -10.2 ps (15 ends, north-row partition outputs), func and mbist FF hold -15.3 ps (77 ends), shift and capture FF hold -13.2 ps (59 ends), all on `inj_data` inputs | run M3, top whole run |
 | Flat timing (own check) | as above | func and mbist SS setup -11.4 ps (21 ends, north-row partition outputs), capture SS -12.3 ps, FF hold -15.6 ps on `inj_data` inputs | `make flat-timing` on M3 |
 | SLVT share | at most 28% | partition 5.5%, top 15.8% | own check `stats-*` |
 | Hold buffers | under 10% of cell area | partition 5.1%, top 9.0% | own check `stats-*` |
@@ -71,7 +71,7 @@ report, a review or a failing test, and the record that gives it.
   constraints before extraction, so its port budgets count from another
   reference register than sign-off's; it should read them again on the
   extracted wires, and the ECO should aim further past zero.
-- Top electrical: 16 pins over the 320 ps slew limit, at the far ends of
+- Top electrical (12 of 25 items fail, every mode and corner): 15 pins over the 320 ps slew limit at SS, worst 425 ps, at the far ends of
   the scan and TAP port nets that run from the strip above the north row
   over the partitions to the band, where no row can hold a repeater. A
   first try at buffering them at the foot of the channel made one net
@@ -87,7 +87,7 @@ report, a review or a failing test, and the record that gives it.
   pins or the bump map's offset are the next levers. The workload load was
   not judged on the new grid.
 - The top's whole sign-off run on M3 was cut off at landing; the checks
-  that had not reported are slack, electrical, clocks, corners, parasitics, grid, drc, macros, sdc, constrained, exceptions, ir, routing, levels, goals and record (DRC had judged about 200 of its 544 windows); those that did report passed: lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement, crossings, mutants, power and lvs.
+  that had not reported are clocks, grid, drc, macros, sdc, constrained, exceptions, ir, routing, levels, goals and record (DRC was still judging its 544 windows); of those that did report, lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement, crossings, mutants, power, lvs, parasitics and corners passed, and electrical and slack failed as listed above.
 - In the ECO a partition pin with no delay buffer ahead of it can be made
   neither earlier nor later; in M3 four partitions stayed 120 to 140 ps
   ahead of their target, which costs hold buffers on their outputs.
