@@ -11,6 +11,7 @@
 TOP_BANK_VIEWS ?= $(BANK_DIR)/final/views
 TOP_BANK_GDS   ?= $(BANK_DIR)/final/ktr_bank.gds
 TOP_THREADS    ?= 4
+EXTRACTOR      ?= openroad
 
 TOP_LATE_FLOW = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/corners.tcl \
                 flow/lib/figures.tcl flow/lib/partitions.tcl $(TOP_CAPTURE_SDC) $(TOP_SHIFT_SDC)
@@ -41,7 +42,7 @@ $(TOP_DIR)/$(3)/$(1).key: FORCE $(4) $(5)
 $(TOP_DIR)/$(3)/$(1).odb: $(TOP_DIR)/$(3)/$(1).key
 	@mkdir -p $$(@D)
 	@echo "ktr_top $(1)"
-	@$(top_late_env) STAGE_DIR=$(TOP_DIR)/$(3) INPUT_DB=$(4) \
+	@$(top_late_env) STAGE_DIR=$(TOP_DIR)/$(3) INPUT_DB=$(4) PARASITICS=$(basename $(4)).rcx.spef \
 	  $$(call LAYOUT,$(2),$(TOP_DIR)/$(3)/$(1).log) > /dev/null \
 	  || { tail -25 $(TOP_DIR)/$(3)/$(1).log; exit 1; }
 	@grep -h '^\($(1)\|clock\|route\|eco\|finish\):' $(TOP_DIR)/$(3)/$(1).log || true
@@ -49,22 +50,41 @@ endef
 
 $(eval $(call top_late_stage,cts,flow/ktr_top/cts.tcl,cts,$(TOP_DIR)/place/detail.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
 $(eval $(call top_late_stage,route,flow/ktr_top/route.tcl,route,$(TOP_DIR)/cts/cts.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
-$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco,$(TOP_DIR)/route/route.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
-# Fill goes on the ECO's database, or on the routed one where no ECO ran.
-TOP_FINISH_FROM ?= $(TOP_DIR)/eco/eco.odb
+# Two ECO rounds, each on the parasitics of the database before it as
+# sign-off's extractor gives them. The second repairs what the first left
+# on its estimated wires, and changes nothing where nothing misses.
+$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco,$(TOP_DIR)/route/route.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/route/route.rcx.spef))
+$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco2,$(TOP_DIR)/eco/eco.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco/eco.rcx.spef))
+
+# Fill goes on the last ECO's database, or on the routed one where no ECO
+# ran.
+TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/eco.odb
 
 $(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),))
 
 # The layout tool takes the thread count from THREADS.
 $(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \
-  $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
+  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/final/ktr_top.def: $(TOP_DIR)/final/ktr_top.odb
 	@test -f $@
 
+$(TOP_DIR)/route/route.def: $(TOP_DIR)/route/route.odb
+	@test -f $@
+
+$(TOP_DIR)/eco/eco.def: $(TOP_DIR)/eco/eco.odb
+	@test -f $@
+
+# Parasitics of a routed DEF from sign-off's extractor; see extract.tcl.
+$(TOP_DIR)/%.rcx.spef: $(TOP_DIR)/%.def flow/lib/extract.tcl $(TOP_BANK_VIEWS)/ktr_bank.lef
+	@echo "ktr_top extraction of $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' \
+	  DEF=$< SPEF=$@ $(EXTRACTOR) -threads $(TOP_THREADS) -no_splash -exit flow/lib/extract.tcl \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
 cts-top: $(TOP_DIR)/cts/cts.odb
 route-top: $(TOP_DIR)/route/route.odb
-eco-top: $(TOP_DIR)/eco/eco.odb
+eco-top: $(TOP_DIR)/eco2/eco.odb
 finish-top: $(TOP_DIR)/final/ktr_top.def
 
 # ----------------------------------------------------------------------------

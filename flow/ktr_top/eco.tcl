@@ -7,13 +7,11 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/figures.tcl
 source flow/lib/partitions.tcl
+source flow/lib/scenes.tcl
 
-read_top_corner_libraries
+read_top_scene_libraries
 open_top_layout $::env(INPUT_DB)
-load_top_tree_timing
-add_capture_corners
-add_shift_corner
-extract_top_corners [stage_file before spef]
+load_signoff_scenes $::env(PARASITICS)
 report_stage before
 
 # ----------------------------------------------------------------------------
@@ -149,11 +147,24 @@ proc rebalance_partitions {} {
       incr changed -1
       set arrival [get_property $name arrival_max_rise]
     }
-    while {$arrival < $target - $half && [llength [partition_delays $macro]] && $changed < 24} {
+    while {$arrival < $target - $half && $changed < 24} {
       set head [lindex [partition_delays $macro] 0]
+      if {$head eq ""} {
+        # No delay buffer yet: the new one goes ahead of the pin's own
+        # driver when that drives the pin alone, else ahead of the pin.
+        set net [[$macro findITerm clk] getNet]
+        set head [[$net getFirstOutput] getInst]
+        if {[llength [$net getITerms]] != 2 || [$head findITerm A] eq "NULL"} {
+          set load [get_pins "[$macro getName]/clk"]
+        } else {
+          set load [sta_pin [$head findITerm A]]
+        }
+      } else {
+        set load [sta_pin [$head findITerm A]]
+      }
       lassign [$head getLocation] x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [sta_pin [$head findITerm A]] \
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $load \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name [$macro getName]_clock_delay -net_name [$macro getName]_clock_delay
       incr changed
@@ -172,6 +183,11 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   rebalance_partitions
   balance_aclk keep_parasitics
   balance_test_clock keep_parasitics
+
+  # Slew on sign-off's parasitics: long nets from the north row's pins
+  # missed the 320 ps limit by up to 105 ps where placement's estimate had
+  # met it.
+  repair_design -slew_margin 10
   repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 3
   repair_timing -setup -setup_margin 15
@@ -206,9 +222,14 @@ check_supplies 0
 save_stage eco
 write_def [stage_file eco def]
 
-extract_top_corners [stage_file eco spef]
+# The layout tool's own extraction prices the result only roughly, so the
+# next round starts from sign-off's extractor again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file eco spef]
+read_spef -name extracted [stage_file eco spef]
 lassign [misses] setup hold_ss hold_ff limits
 report_tree_figures [stage_file eco clock.rpt]
 report_stage eco
-puts "eco: after, setup at SS [format %.1f $setup], hold at SS [format %.1f $hold_ss],\
+puts "eco: after, estimated, setup at SS [format %.1f $setup], hold at SS [format %.1f $hold_ss],\
   at FF [format %.1f $hold_ff], $limits limit violations, [cell_mix]"

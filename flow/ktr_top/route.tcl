@@ -49,7 +49,12 @@ write_def [stage_file route def]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_top_corners [stage_file route spef]
+# Violations that the router left can join two nets, which stops a plain
+# extraction, so this one, for the report alone, keeps going past them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef [stage_file route spef]
+read_spef [stage_file route spef]
 report_tree_figures [stage_file route clock.rpt]
 report_stage route
 puts "route: extracted, hold at SS [format %.1f [worst_at ss min]],\

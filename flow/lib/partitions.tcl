@@ -353,17 +353,6 @@ proc add_capture_mode {scenes} {
   }
 }
 
-# Shift holds scan_en high, so every scan input is a path of its own,
-# and hold there is repaired at FF with the other modes once the wires are
-# extracted.
-proc add_shift_corner {} {
-  read_mode_constraints $::env(SHIFT_SDC) shift
-  define_scene ff_shift -mode shift -liberty [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)]
-  set_mode func
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-}
-
 # Behind the tree, capture is timed at both corners.
 proc add_capture_corners {} {
   add_capture_mode [list \
