@@ -496,9 +496,10 @@ Partition origins step by 213.888 um, the largest multiple below
 ``w`` + 10 um of the 0.192 um pitch on which the M5 and M7 tracks meet. The
 vertical channels ``c_v`` are therefore 9.82 um, and ``a`` = 0.07 um puts the
 first partition on that pitch. The channel ``c`` between the rows is
-10.00 um. The north strip of four rows (``n`` = 1.08 um) holds the 16
-chain-end flops of section 10.1, and ``rows()`` rounds up to whole 0.27 um
-rows. With w = 203.26, h = 103.14 and b = 100.17 um, origins stepping by
+10.00 um. The north strip of four rows (``n`` = 1.08 um) holds the
+buffers of the TAP and scan ports and nothing else, so that repeaters of
+the north row's nets stand in the band, and ``rows()`` rounds up to whole
+0.27 um rows. With w = 203.26, h = 103.14 and b = 100.17 um, origins stepping by
 213.12 um (``c_v`` = 9.86 um) and the core width rounded up to whole sites:
 
 * W = 813.02 + 29.59 + 2.16 + 0.07 + 0.04 = 844.88 um

@@ -69,6 +69,33 @@ set keyexp_centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {
 hold_in_band keyexp {u_keyexp.* u_keyexp_gate.*} [expr {$keyexp_centre - 120}] [expr {$keyexp_centre - 20}]
 hold_in_band inject {u_inject.* u_inject_gate.*} 0 150
 
+# In capture the test mux runs the AXI4-Lite registers on clk, and their
+# output budget is half of 1.0 ns. The read-data registers stood at the
+# crossbar, 410 um from their ports on the west edge, and missed it by
+# 12.5 ps behind six repeaters. The registers that drive AXI4-Lite outputs
+# therefore join the injection region at the west end.
+set inject [$block findRegion inject]
+set output_flops 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match axi_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {[[$inst getMaster] isSequential] && [$inst getRegion] eq "NULL"} {
+      $inject addInst $inst
+      incr output_flops
+    }
+    break
+  }
+}
+utl::info FLW 84 "$output_flops registers of AXI4-Lite outputs join the injection region"
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -354,6 +381,45 @@ foreach port {rst_n trst_n} {
   set_dont_touch $buffer
   utl::info FLW 79 "$port enters through [get_full_name $buffer], which repair keeps"
 }
+
+# North ports
+# The strip above the north row holds the buffers of the TAP and scan
+# ports alone. Left open, it took the repeaters of nets between north-row
+# pins, 104 um away, and a link from u_bank6 to u_bank7 then ran up to the
+# strip and down to the band, 432 um with 425 ps of slew at its end. The
+# band, 114 um below those pins, takes them instead.
+set strip_box {}
+foreach row [$block getRows] {
+  if {[string match north_strip_* [$row getName]]} {
+    set box [$row getBBox]
+    if {$strip_box eq ""} {
+      set strip_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $strip_box left bottom right top
+      set strip_box [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+  }
+}
+if {$strip_box eq ""} {
+  utl::error FLW 82 "no north strip rows"
+}
+set strip [odb::dbRegion_create $block north_ports]
+odb::dbBox_create $strip {*}$strip_box
+set members 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(tck|tms|tdi|tdo|tdo_en|trst_n|scan_.*)$} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $strip addInst $inst
+      incr members
+    }
+  }
+}
+utl::info FLW 83 "$members port buffers held in the north strip"
 
 check_macros
 check_supplies 1
