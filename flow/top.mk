@@ -42,7 +42,7 @@ $(TOP_DIR)/$(3)/$(1).key: FORCE $(4) $(5)
 $(TOP_DIR)/$(3)/$(1).odb: $(TOP_DIR)/$(3)/$(1).key
 	@mkdir -p $$(@D)
 	@echo "ktr_top $(1)"
-	@$(top_late_env) STAGE_DIR=$(TOP_DIR)/$(3) INPUT_DB=$(4) PARASITICS=$(basename $(4)).rcx.spef \
+	@$(top_late_env) STAGE_DIR=$(TOP_DIR)/$(3) INPUT_DB=$(4) PARASITICS=$(basename $(4)).rcx.spef MARKERS=$$(MARKERS) \
 	  $$(call LAYOUT,$(2),$(TOP_DIR)/$(3)/$(1).log) > /dev/null \
 	  || { tail -25 $(TOP_DIR)/$(3)/$(1).log; exit 1; }
 	@grep -h '^\($(1)\|clock\|route\|eco\|finish\):' $(TOP_DIR)/$(3)/$(1).log || true
@@ -56,15 +56,20 @@ $(eval $(call top_late_stage,route,flow/ktr_top/route.tcl,route,$(TOP_DIR)/cts/c
 $(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco,$(TOP_DIR)/route/route.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/route/route.rcx.spef))
 $(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco2,$(TOP_DIR)/eco/eco.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco/eco.rcx.spef))
 
-# Fill goes on the last ECO's database, or on the routed one where no ECO
+# The nets of router markers that the second round left are routed again
+# without their rules.
+$(eval $(call top_late_stage,reroute,flow/ktr_top/reroute.tcl,eco2,$(TOP_DIR)/eco2/eco.odb,$(TOP_DIR)/eco2/eco.drc.rpt))
+$(TOP_DIR)/eco2/reroute.odb: MARKERS = $(TOP_DIR)/eco2/eco.drc.rpt
+
+# Fill goes on the rerouted database, or on the routed one where no ECO
 # ran.
-TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/eco.odb
+TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/reroute.odb
 
 $(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),))
 
 # The layout tool takes the thread count from THREADS.
 $(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \
-  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
+  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/eco2/reroute.odb $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/final/ktr_top.def: $(TOP_DIR)/final/ktr_top.odb
 	@test -f $@
@@ -73,6 +78,9 @@ $(TOP_DIR)/route/route.def: $(TOP_DIR)/route/route.odb
 	@test -f $@
 
 $(TOP_DIR)/eco/eco.def: $(TOP_DIR)/eco/eco.odb
+	@test -f $@
+
+$(TOP_DIR)/eco2/eco.drc.rpt: $(TOP_DIR)/eco2/eco.odb
 	@test -f $@
 
 # Parasitics of a routed DEF from sign-off's extractor; see extract.tcl.
@@ -84,7 +92,7 @@ $(TOP_DIR)/%.rcx.spef: $(TOP_DIR)/%.def flow/lib/extract.tcl $(TOP_BANK_VIEWS)/k
 
 cts-top: $(TOP_DIR)/cts/cts.odb
 route-top: $(TOP_DIR)/route/route.odb
-eco-top: $(TOP_DIR)/eco2/eco.odb
+eco-top: $(TOP_DIR)/eco2/reroute.odb
 finish-top: $(TOP_DIR)/final/ktr_top.def
 
 # ----------------------------------------------------------------------------
