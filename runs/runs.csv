@@ -65,3 +65,12 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-26,ktr_top,48,clock tree (run M3),-0.445,-455.525,-0.481,,,6880,46434,2026-12-26-top-chains-modes-grid
 2026-12-26,ktr_top,48,detailed route (run M3),-0.371,-18.604,-0.079,0,0,6880,46434,2026-12-26-top-chains-modes-grid
 2026-12-26,ktr_top,48,ECO (run M3),0.013,0.000,0.004,0,0,7478,53832,2026-12-26-top-chains-modes-grid
+2026-12-26,ktr_top,48,ECO on M3's route with sign-off's parasitics (test T1),-0.028,-0.099,0.003,0,0,7579,54219,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,second ECO round of T1 (test T2),-0.013,-0.013,0.003,0,0,7704,55278,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,global route failed (run N1),,,,1435 nets over 777 tracks,,,,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,global route failed (run N2),,,,4% of the die,,,,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,placed (run N3),0.047,0.000,0.029,,,6376,45557,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,clock tree (run N3),-0.229,-294.429,-0.294,,,7041,47150,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,detailed route (run N3),-0.345,,-0.069,0,9,,,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,ECO round 1 (run N3),-0.044,,0.004,0,16,7736,56597,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,ECO round 2 and reroute (run N3),-0.047,-2.623,0.003,0,0,7921,57902,2026-12-26-top-extraction-strip-ir

@@ -16,16 +16,16 @@ AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
 The design is **not signed off**. The partition (`ktr_bank`) is: its
 whole sign-off run ends `SIGNOFF PASS ktr_bank: 27 passed`, on commit
-858abfb as on aae1176. The top (`ktr_top`) is routed to GDS as run M3 of
-the flow at commit 719cb84; its whole sign-off run was cut off at landing,
-and the table gives what that run and the own checks reported on M3. The
-current flow differs from M3 only by a lockup latch ahead of a top
-segment's first AXI4-Lite flop (e44c240), which CI judges on the placed
-top. Every known miss stands in `signoff/pending` with its figure. RTL is
-frozen (section below). The figures come from the runs recorded in `runs/`
-(this pass: the record of the top's chain order, capture mode, clocks and
-grid); the run table is `runs/runs.csv` and the recorded sign-off figures
-are `runs/signoff.csv`.
+858abfb as on aae1176, and its layout has not changed since; its abstract
+now writes each M6 supply strap in pieces (08e2583), which no partition
+run has judged yet. The top (`ktr_top`) is routed to GDS as run N3 of the
+flow at commits 150a4d1 to 0af3c8c. N3 was judged by two partial sign-off
+runs, not by a whole one, and the table gives what they and the own checks
+reported. Every known miss stands in `signoff/pending` with its figure. RTL
+is frozen (section below). The figures come from the runs recorded in
+`runs/` (this pass: the record of the top's ECO parasitics, north strip and
+partition supply pins); the run table is `runs/runs.csv` and the recorded
+sign-off figures are `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,19 +36,19 @@ are `runs/signoff.csv`.
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; partition 30 of 30, control passes | whole sign-off runs |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
-| Top size | about 19,000 own instances | 29,248 at synthesis, 53,832 routed | run M3 |
+| Top size | about 19,000 own instances | 29,248 at synthesis, 57,902 routed | run N3 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
 | Top timing | no negative slack, every mode, SS and FF | flow after the ECO: setup +13.2 ps, hold +3.6 ps over func, capture and shift; sign-off on M3 (`slack` 89 of 96 items): func, capture and mbist SS setup -10.2 ps (15 ends, north-row partition outputs), func and mbist FF hold -15.3 ps (77 ends), shift and capture FF hold -13.2 ps (59 ends), all on `inj_data` inputs | run M3, top whole run |
-| Flat timing (own check) | as above | func and mbist SS setup -11.4 ps (21 ends, north-row partition outputs), capture SS -12.3 ps, FF hold -15.6 ps on `inj_data` inputs | `make flat-timing` on M3 |
-| SLVT share | at most 28% | partition 5.5%, top 15.8% | own check `stats-*` |
-| Hold buffers | under 10% of cell area | partition 5.1%, top 9.0% | own check `stats-*` |
+| Flat timing (own check) | as above | not run on N3; on M3 func and mbist SS setup -11.4 ps, capture SS -12.3 ps, FF hold -15.6 ps | `make flat-timing` |
+| SLVT share | at most 28% | partition 5.5%, top 18.5% | own check `stats-*`, run N3 |
+| Hold buffers | under 10% of cell area | partition 5.1%; top 10.7% (10,348 buffers, 850.9 um2, 152 um2 of them on `u_unwrap` inputs): open | own check `stats-*`, run N3 |
 | Partition IR drop | at most 0.7% under both loads | 0.59% under MBIST (57.9 mW), 0.32% under the workload (19.7 mW), TT | `make ir-mbist-bank`, `make ir-bank` |
 | Top IR drop | at most 1.7% under both loads | MBIST on M3: 2.27% VDD, 2.19% VSS (470.7 mW; was 10.3% and 15.4%); workload not reported on the new grid (was 3.5% and 5.2%): open | top whole run, `make ir-mbist-top` |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on both routed levels | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 5.13%, top 5.47% (both routed): open | own check `stats-*` |
-| MBIST through the TAP | all 48 macros pass | pass on the routed top netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| Scan shift simulation | all 16 chains | pass on the routed partition and on run N3 (17,098 shifts, no mismatch) | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 5.13%: open; top 5.00% | own check `stats-*`, run N3 |
+| MBIST through the TAP | all 48 macros pass | pass on run N3's netlist | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of the partition and run N3 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
 | DRC and LVS | clean | partition: DRC and LVS pass; top: router 0 markers after the ECO; LVS passes on M3, whose DRC was cut off at landing | whole sign-off runs |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
@@ -65,39 +65,33 @@ report, a review or a failing test, and the record that gives it.
 
 ### Open work
 
-- Top timing at sign-off, run M3: SS setup -10.2 ps on north-row
-  partition outputs into the band, and FF hold -15.3 ps on `inj_data`
-  inputs, where the flow saw +13.2 ps and +3.6 ps. The flow reads its
-  constraints before extraction, so its port budgets count from another
-  reference register than sign-off's; it should read them again on the
-  extracted wires, and the ECO should aim further past zero.
-- Top electrical (12 of 25 items fail, every mode and corner): 15 pins over the 320 ps slew limit at SS, worst 425 ps, at the far ends of
-  the scan and TAP port nets that run from the strip above the north row
-  over the partitions to the band, where no row can hold a repeater. A
-  first try at buffering them at the foot of the channel made one net
-  worse (1.13 ns) and was withdrawn.
-- Top `constrained`: run M3 predates the lockup latch ahead of a
-  segment's first AXI4-Lite flop (e44c240), so two scan paths from
-  `u_bank7/scan_out` into the AXI4-Lite tree are unbounded there. The
-  placed top of the current flow passes; a routed layout of it has not
-  been judged.
-- Top IR drop under MBIST, 2.27% against 1.7% at the top: M8 is already at
-  the kit's widest strap and closest spacing, and the partitions' centres
-  stand 21 to 29 um from the nearest bump column. The abstract's supply
-  pins or the bump map's offset are the next levers. The workload load was
-  not judged on the new grid.
-- The top's whole sign-off run on M3 was cut off at landing; the checks
-  that had not reported are clocks, grid, drc, macros, sdc, constrained, exceptions, ir, routing, levels, goals and record (DRC was still judging its 544 windows); of those that did report, lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement, crossings, mutants, power, lvs, parasitics and corners passed, and electrical and slack failed as listed above.
-- In the ECO a partition pin with no delay buffer ahead of it can be made
-  neither earlier nor later; in M3 four partitions stayed 120 to 140 ps
-  ahead of their target, which costs hold buffers on their outputs.
-- Scan wire share, 5.13% (partition) and 5.47% (top) against 5%: the
-  partition order that the RTL fixes makes each block chain cross the die
-  between `u_bank3` and `u_bank4`.
+- Top setup, run N3: -46.5 ps at SS in func, capture and mbist (flat
+  timing, 402 ends), from `u_bank4/u_read_pipe.key_data` into
+  `u_xbar.beat_key`. The ECO now brings each partition's clock pin to the
+  mean register arrival, which moved `u_bank4` 82 ps later; the far
+  north-row partitions need an earlier pin, chosen from the slack of their
+  interface paths, not from the mean.
+- Top setup, run N3: -45 ps from `inj_valid` into the enable of
+  `u_inject_gate.u_icg`, whose clock comes 343 ps ahead of the register
+  that the port budgets count from (557 ps against 776 ps on M3, where it
+  met). The gate must sit deeper in its tree.
+- Top hold buffers, run N3: 10.7% of the cell area against under 10%, now
+  that hold is repaired on sign-off's parasitics and budgets; 152 um2 of
+  them stand on the D inputs of `u_unwrap`.
+- Top electrical, run N3: 8 slew or capacitance misses on sign-off's
+  parasitics before the second ECO round.
+- Run N3 was judged by two partial sign-off runs (see the table and the
+  record); the top has no whole run of its own, and its record waits for a
+  clean one. A clean rebuild of the late stages with the partition's new
+  abstract and the reroute stage was started and stopped for time.
+- Top IR drop under MBIST on N3 has not been run; on M3 the new abstract
+  gave 0.84% (VDD) and 0.85% (VSS) against 1.7%, where the old one gave
+  2.27%. Sign-off takes a partition's current at the middle of each of its
+  supply pin shapes, and the figure rests on that.
+- Scan wire share of the partition, 5.13% against 5%: the enable tree
+  takes 7,370 um. The top meets it at 5.00% on N3.
 - The partition budgets in `doc/constraints.rst` still derive from a
   450 um route, against about 570 um measured.
-- The top's record (`--record` of a signed-off run) waits for a clean
-  whole run.
 
 ## Documents
 
