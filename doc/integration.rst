@@ -138,7 +138,7 @@ Mode        Clocks                                       ``scan_mode`` ``scan_en
 ``mbist``   as in ``func``                               0             0
 =========== ============================================ ============= ===========
 
-The block has 16 scan chains of 2,841 or 2,842 flops each, as stitched at
+The block has 16 scan chains of 2,843 or 2,844 flops each, as stitched at
 placement, from ``scan_in[N]`` to ``scan_out[N]``, all on the north edge.
 Each passes one chain of every partition and then a top segment, and the chains
 are equal in length within one flop. A load at 100 MHz takes 28.4 us. MBIST
@@ -156,13 +156,21 @@ The Makefile builds the views below.
 View                     Levels                        Notes
 ======================== ============================= =================================================
 GDS                      ``ktr_top``, ``ktr_bank``     The top's GDS holds the partitions and macros
-LEF abstract             ``ktr_top``, ``ktr_bank``     Pins, obstructions and supply pins
+LEF abstract             ``ktr_top``, ``ktr_bank``     Pins, obstructions and supply pins. Each M6
+                                                       supply strap of ``ktr_bank`` is written as
+                                                       abutting pieces whose seams lie between the
+                                                       top's M7 pairs, so that drop analysis spreads
+                                                       the partition's current along its straps
 Liberty                  ``ktr_top``, ``ktr_bank``     One file per corner, slow and fast, each written
                                                        in a session with that corner alone, from an SDC
                                                        without ``set_driving_cell``, so no arc holds
                                                        the driver's delay
 Netlist                  ``ktr_top``, ``ktr_bank``     Final Verilog with scan and hold buffers
-SPEF                     ``ktr_top``, ``ktr_bank``     One file per corner
+SPEF                     ``ktr_top``, ``ktr_bank``     One file per corner. The top's SPEF for timing
+                                                       is ``final/ktr_top.rcx.spef``, extracted as
+                                                       sign-off extracts; the layout tool's own, in
+                                                       ``final/ktr_top.spef``, prices clock trunks
+                                                       with a third of the resistance
 SDC                      ``ktr_top``                   One file per mode (``func``, ``shift``,
                                                        ``capture``, ``mbist``)
 Scan-chain definition    ``ktr_top``, ``ktr_bank``     Order, length and inversion of every chain, traced

@@ -391,7 +391,7 @@ the 16 block chains are equal within one flop, and a lockup latch sits at
 every crossing between clock trees.
 
 The partition has 4,879 scan flops in chains of 304 or 305, and the top
-segments hold 401 to 408 flops, so a block chain holds 2,841 or 2,842 flops
+segments hold 404 to 411 flops, so a block chain holds 2,843 or 2,844 flops
 and a load at 100 MHz takes 28.4 us. These are the lengths stitched at
 placement. Scan nets must add at most 5% to the routed wire length at each
 level.
