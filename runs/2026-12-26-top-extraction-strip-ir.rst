@@ -100,12 +100,16 @@ middle of the gaps between the top's M7 pairs, so that no via lands on a
 seam. With that abstract on run M3 (``--only power,ir`` under the MBIST
 load, 470.7 mW):
 
-======== ============ ============
-Net      One shape    17 pieces
-======== ============ ============
-VDD      2.272 %      0.837 %
-VSS      2.191 %      0.855 %
-======== ============ ============
+======== ============ ============ ============
+Net      M3, one      M3, 17       N3, 17
+         shape        pieces       pieces
+======== ============ ============ ============
+VDD      2.272 %      0.837 %      0.500 %
+VSS      2.191 %      0.855 %      0.559 %
+======== ============ ============ ============
+
+On N3 (``make ir-mbist-top``, 470.8 mW) sign-off's ``ir`` passes, with the
+worst VSS drop at ``clkbuf_4_2__f_clk`` in the band.
 
 The pieces describe the same metal. The figure now rests on how sign-off
 spreads a hardened partition's current over its pin shapes, which this
@@ -174,3 +178,94 @@ was started and stopped to leave time for sign-off. The layout's stages up
 to the first ECO round read the abstract with one shape per strap, and the
 second round, the reroute and the fill read the new one. The pieces
 describe the same metal, and sign-off reads the new abstract.
+
+5. Where N3's setup misses come from
+====================================
+
+A probe session read run N3's final database with sign-off's parasitics,
+one mode per corner, and took the worst setup and hold slack through each
+partition's outputs.
+
+========= ============== ============== ============== ==============
+Partition Clock pin (ps) Output setup   Output hold    Input hold
+                         (ps)           (ps)           (ps)
+========= ============== ============== ============== ==============
+u_bank0   539.6          +10.4          +140.5         +98.4
+u_bank1   541.5          +84.0          +67.0          +52.9
+u_bank2   547.1          +104.7         +74.2          +45.8
+u_bank3   550.3          +48.8          +115.0         +84.8
+u_bank4   566.0          -45.2          +231.1         +113.0
+u_bank5   555.6          +22.8          +185.0         +36.2
+u_bank6   542.1          +50.0          +108.8         +65.3
+u_bank7   559.0          -7.1           +206.6         +101.4
+========= ============== ============== ============== ==============
+
+The far north-row partitions have hold to spare on their outputs. With
+the delay buffers that the first ECO round had put ahead of ``u_bank4``
+(four) and ``u_bank7`` (one) taken out in the probe, their pins came 65 ps
+and 21 ps earlier and their outputs left the list of misses; SS setup
+stayed at -45.1 ps and FF hold at +8.8 ps. The ECO can't do that itself
+yet: it inserts those buffers ahead of the pin's drive buffer, where its
+removal loop does not look.
+
+What remains is the injection domain. Its input paths miss at SS
+(``inj_valid`` into ``u_inject.frame_wrapped[15]``, -16.9 ps, captured at
+647.8 ps against the budget's 794.6 ps) and its gate's enable misses by
+45 ps (gate clock at 451 ps), while on run M3 the same inputs missed hold
+at FF because the domain's registers came 78 ps after the budget's
+register there. The branch is early at SS and late at FF against the rest
+of the tree, which points at a branch whose delay is mostly wire (it runs
+from the clock port at the middle of the south edge to the west end) set
+against branches whose delay is mostly buffers. ``inj_ready`` (-22.4 ps)
+is driven from ``u_core_reset_sync.rst_q``, clocked at 827 ps.
+
+6. Sign-off on N3
+=================
+
+N3 was judged by partial sign-off runs, each with its own folder, and not
+by a whole run, which takes longer than the session had left. The first
+timing run was killed by the machine's memory limit (out of memory, with
+two other runs beside it) after ``lvs``; its timing checks ran again in a
+run of their own.
+
+=================== ======================================================
+Check               Result on N3
+=================== ======================================================
+size, structure     pass
+equiv, rtl          pass (compared with ``scan_en`` = 0)
+power, crossings    pass (13 of 13 crossings)
+lvs                 pass (7 of 7)
+grid, macros        pass (7 of 7 each)
+routing             6 of 7: the router's checker finds no marker, and the
+                    item that fails is the pending row for the markers
+                    that the reroute removed, since taken out
+ir (MBIST load)     pass, 0.500 % VDD and 0.559 % VSS
+=================== ======================================================
+
+The five mode-corner sessions that the killed run finished gave these
+worst slacks and limit misses.
+
+=========== =========== =========== ===========
+Session     Setup (ps)  Hold (ps)   Slew misses
+=========== =========== =========== ===========
+capture SS  -46.2       +18.6       11
+func FF     +171.2      +8.9        9
+func TT     +92.4       +12.4       9
+shift FF    0.0         +4.7        9
+shift SS    0.0         +18.6       11
+=========== =========== =========== ===========
+
+All but one of the slew misses at SS are partition input pins held to the
+limits of the partition's view, worst ``u_bank5/upd_data[105]`` at 454 ps
+against 280 ps, most of them on the north row, whose drivers stand in the
+band 110 um and more below the pin. The other is ``load_slew24585/A``
+(350 ps against 320 ps).
+
+Flat timing across the hierarchy (``make flat-timing`` with the top's
+sign-off SPEF) gave func, capture and mbist SS setup -46.5 ps (402 ends in
+func, worst ``u_bank4/u_read_pipe.key_data[19]`` into
+``u_xbar.beat_key[275]``), FF hold +8.6 ps (func, mbist) and +1.7 ps
+(shift, capture), SS hold +18.6 ps. The own checks on N3: scan shift
+passes (16 chains of 2,843 to 2,844 flops, 17,098 shifts), MBIST through
+the TAP passes (48 macros), the reset check on the routed netlists passes,
+SLVT 18.5 %, hold buffers 10.74 % (miss), scan wire share 5.00 %.
