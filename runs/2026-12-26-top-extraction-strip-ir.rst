@@ -239,21 +239,36 @@ grid, macros        pass (7 of 7 each)
 routing             6 of 7: the router's checker finds no marker, and the
                     item that fails is the pending row for the markers
                     that the reroute removed, since taken out
+drc                 3 of 4: the deck finds nothing on the rules that it
+                    judges, over 544 of the die's 2,720 windows; the item
+                    that fails is the pending row for the same markers,
+                    since taken out (582,588 markers lie in 18 rules that
+                    the stock cells break too, which sign-off does not
+                    judge)
 ir (MBIST load)     pass, 0.500 % VDD and 0.559 % VSS
 =================== ======================================================
 
-The five mode-corner sessions that the killed run finished gave these
+The mode-corner sessions that the two timing runs finished gave these
 worst slacks and limit misses.
 
 =========== =========== =========== ===========
 Session     Setup (ps)  Hold (ps)   Slew misses
 =========== =========== =========== ===========
 capture SS  -46.2       +18.6       11
+func SS     -45.2       +18.6       11
 func FF     +171.2      +8.9        9
 func TT     +92.4       +12.4       9
 shift FF    0.0         +4.7        9
 shift SS    0.0         +18.6       11
+shift TT    0.0         +12.4       9
 =========== =========== =========== ===========
+
+The second timing run had finished func SS and shift TT as well when the
+session landed (-j 2, beside the DRC run), and was stopped before its
+verdicts, so ``slack``, ``electrical``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``corners`` and ``parasitics`` have no
+verdict on N3, and the mbist sessions and capture at FF and TT were seen in
+neither run.
 
 All but one of the slew misses at SS are partition input pins held to the
 limits of the partition's view, worst ``u_bank5/upd_data[105]`` at 454 ps

@@ -38,7 +38,7 @@ sign-off figures are `runs/signoff.csv`.
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
 | Top size | about 19,000 own instances | 29,248 at synthesis, 57,902 routed | run N3 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
-| Top timing | no negative slack, every mode, SS and FF | flow after the ECO: setup +13.2 ps, hold +3.6 ps over func, capture and shift; sign-off on M3 (`slack` 89 of 96 items): func, capture and mbist SS setup -10.2 ps (15 ends, north-row partition outputs), func and mbist FF hold -15.3 ps (77 ends), shift and capture FF hold -13.2 ps (59 ends), all on `inj_data` inputs | run M3, top whole run |
+| Top timing | no negative slack, every mode, SS and FF | sign-off on N3 (partial runs, 7 of 12 mode-corner sessions, no verdict): func SS setup -45.2 ps, capture SS -46.2 ps; hold met (func FF +8.9 ps, shift FF +4.7 ps); flow's ECO on sign-off's parasitics agrees within 1 ps | run N3, partial sign-off runs |
 | Flat timing (own check) | as above | not run on N3; on M3 func and mbist SS setup -11.4 ps, capture SS -12.3 ps, FF hold -15.6 ps | `make flat-timing` |
 | SLVT share | at most 28% | partition 5.5%, top 18.5% | own check `stats-*`, run N3 |
 | Hold buffers | under 10% of cell area | partition 5.1%; top 10.7% (10,348 buffers, 850.9 um2, 152 um2 of them on `u_unwrap` inputs): open | own check `stats-*`, run N3 |
@@ -49,7 +49,7 @@ sign-off figures are `runs/signoff.csv`.
 | Scan wire share | at most 5% | partition 5.13%: open; top 5.00% | own check `stats-*`, run N3 |
 | MBIST through the TAP | all 48 macros pass | pass on run N3's netlist | own check `mbist-gate` |
 | Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of the partition and run N3 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | partition: DRC and LVS pass; top: router 0 markers after the ECO; LVS passes on M3, whose DRC was cut off at landing | whole sign-off runs |
+| DRC and LVS | clean | partition: DRC and LVS pass; top N3: LVS passes, the router's checker and the deck find nothing on the rules that sign-off judges (`routing` and `drc` failed only on pending rows for markers that the reroute removed, rows since taken out) | partial sign-off runs on N3 |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
@@ -80,8 +80,11 @@ report, a review or a failing test, and the record that gives it.
   them stand on the D inputs of `u_unwrap`.
 - Top electrical, run N3: 8 slew or capacitance misses on sign-off's
   parasitics before the second ECO round.
-- Run N3 was judged by two partial sign-off runs (see the table and the
-  record); the top has no whole run of its own, and its record waits for a
+- Run N3 was judged by partial sign-off runs (see the table and the
+  record). `slack`, `electrical`, `clocks`, `sdc`, `constrained`,
+  `exceptions`, `corners` and `parasitics` have no verdict on it: the
+  first timing run was killed by the memory limit and the second was
+  stopped at landing. The top has no whole run, and its record waits for a
   clean one. A clean rebuild of the late stages with the partition's new
   abstract and the reroute stage was started and stopped for time.
 - Top IR drop under the workload load has not been run on N3 (MBIST
