@@ -255,6 +255,8 @@ worst slacks and limit misses.
 Session     Setup (ps)  Hold (ps)   Slew misses
 =========== =========== =========== ===========
 capture SS  -46.2       +18.6       11
+capture TT  +89.7       +12.4       9
+capture FF  +168.0      +4.7        9
 func SS     -45.2       +18.6       11
 func FF     +171.2      +8.9        9
 func TT     +92.4       +12.4       9
@@ -263,12 +265,11 @@ shift SS    0.0         +18.6       11
 shift TT    0.0         +12.4       9
 =========== =========== =========== ===========
 
-The second timing run had finished func SS and shift TT as well when the
-session landed (-j 2, beside the DRC run), and was stopped before its
-verdicts, so ``slack``, ``electrical``, ``clocks``, ``sdc``,
+The second timing run had finished func SS, shift TT and capture at TT
+and FF as well when it was stopped at landing (-j 2, beside the DRC run),
+before its verdicts, so ``slack``, ``electrical``, ``clocks``, ``sdc``,
 ``constrained``, ``exceptions``, ``corners`` and ``parasitics`` have no
-verdict on N3, and the mbist sessions and capture at FF and TT were seen in
-neither run.
+verdict on N3, and the three mbist sessions were seen in neither run.
 
 All but one of the slew misses at SS are partition input pins held to the
 limits of the partition's view, worst ``u_bank5/upd_data[105]`` at 454 ps

@@ -38,7 +38,7 @@ sign-off figures are `runs/signoff.csv`.
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
 | Top size | about 19,000 own instances | 29,248 at synthesis, 57,902 routed | run N3 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
-| Top timing | no negative slack, every mode, SS and FF | sign-off on N3 (partial runs, 7 of 12 mode-corner sessions, no verdict): func SS setup -45.2 ps, capture SS -46.2 ps; hold met (func FF +8.9 ps, shift FF +4.7 ps); flow's ECO on sign-off's parasitics agrees within 1 ps | run N3, partial sign-off runs |
+| Top timing | no negative slack, every mode, SS and FF | sign-off on N3 (partial runs, 9 of 12 mode-corner sessions, mbist not seen, no verdict): func SS setup -45.2 ps, capture SS -46.2 ps; hold met (func FF +8.9 ps, shift and capture FF +4.7 ps); flow's ECO on sign-off's parasitics agrees within 1 ps | run N3, partial sign-off runs |
 | Flat timing (own check) | as above | not run on N3; on M3 func and mbist SS setup -11.4 ps, capture SS -12.3 ps, FF hold -15.6 ps | `make flat-timing` |
 | SLVT share | at most 28% | partition 5.5%, top 18.5% | own check `stats-*`, run N3 |
 | Hold buffers | under 10% of cell area | partition 5.1%; top 10.7% (10,348 buffers, 850.9 um2, 152 um2 of them on `u_unwrap` inputs): open | own check `stats-*`, run N3 |
