@@ -53,8 +53,8 @@ $(eval $(call top_late_stage,route,flow/ktr_top/route.tcl,route,$(TOP_DIR)/cts/c
 # Two ECO rounds, each on the parasitics of the database before it as
 # sign-off's extractor gives them. The second repairs what the first left
 # on its estimated wires, and changes nothing where nothing misses.
-$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco,$(TOP_DIR)/route/route.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/route/route.rcx.spef))
-$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco2,$(TOP_DIR)/eco/eco.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco/eco.rcx.spef))
+$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco,$(TOP_DIR)/route/route.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl flow/lib/skew.tcl $(TOP_DIR)/route/route.rcx.spef))
+$(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco2,$(TOP_DIR)/eco/eco.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl flow/lib/skew.tcl $(TOP_DIR)/eco/eco.rcx.spef))
 
 # The nets of router markers that the second round left are routed again
 # without their rules.

@@ -8,6 +8,7 @@ source flow/lib/corners.tcl
 source flow/lib/figures.tcl
 source flow/lib/partitions.tcl
 source flow/lib/scenes.tcl
+source flow/lib/skew.tcl
 
 read_top_scene_libraries
 open_top_layout $::env(INPUT_DB)
@@ -111,76 +112,22 @@ proc route_changes {} {
 
 # The clock stage balances the partitions' clock pins, aclk and the scan
 # modes' clock on a trial global route, which priced the band's registers
-# 240 ps later than extraction and the partition pins 100 ps later. The
-# routed partitions then launched up to 210 ps after the top's registers.
-# Here the same balances run again on the extracted wires. Only short nets
-# among the delay buffers change, so their missing parasitics are taken as
-# none.
+# 240 ps later than extraction and the partition pins 100 ps later. Here
+# aclk and the scan modes' clock are balanced again on the extracted wires,
+# and each partition's clock pin and each clock gate's CLK pin moves by the
+# slack of its paths (skew.tcl). Brought to the mean register arrival
+# instead, u_bank4's pin went 82 ps later on run N3 and its outputs missed
+# setup by 45 ps, and the injection gate, whose own tree is 240 ps deep,
+# kept its enable 45 ps short. Only short nets among the delay buffers
+# change, so their missing parasitics are taken as none.
 proc keep_parasitics {} {}
-
-# The delay buffers of one partition pin, from the tree towards the pin;
-# the last drives the pin.
-proc partition_delays {macro} {
-  set chain {}
-  set net [[$macro findITerm clk] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "[$macro getName]_clock_delay*" [[$driver getInst] getName]]} {
-      break
-    }
-    set chain [linsert $chain 0 [$driver getInst]]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $chain
-}
-
-proc rebalance_partitions {} {
-  set target [expr {[mean_register_arrival] - [partition_latency]}]
-  set half 12.0
-  foreach macro [block_macros] {
-    set name [get_pins "[$macro getName]/clk"]
-    set arrival [get_property $name arrival_max_rise]
-    set before $arrival
-    set changed 0
-    while {$arrival > $target + $half && [llength [partition_delays $macro]] > 1 && $changed > -24} {
-      remove_mux_delay [lindex [partition_delays $macro] 0]
-      incr changed -1
-      set arrival [get_property $name arrival_max_rise]
-    }
-    while {$arrival < $target - $half && $changed < 24} {
-      set head [lindex [partition_delays $macro] 0]
-      if {$head eq ""} {
-        # No delay buffer yet: the new one goes ahead of the pin's own
-        # driver when that drives the pin alone, else ahead of the pin.
-        set net [[$macro findITerm clk] getNet]
-        set head [[$net getFirstOutput] getInst]
-        if {[llength [$net getITerms]] != 2 || [$head findITerm A] eq "NULL"} {
-          set load [get_pins "[$macro getName]/clk"]
-        } else {
-          set load [sta_pin [$head findITerm A]]
-        }
-      } else {
-        set load [sta_pin [$head findITerm A]]
-      }
-      lassign [$head getLocation] x y
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $load \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name [$macro getName]_clock_delay -net_name [$macro getName]_clock_delay
-      incr changed
-      set arrival [get_property $name arrival_max_rise]
-    }
-    utl::info FLW 81 [format "%s: %+d delay buffers, clock pin from %.1f to %.1f ps against %.1f ps" \
-      [$macro getName] $changed $before $arrival $target]
-  }
-}
 
 if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set original [net_pins]
 
   global_route -start_incremental
   set masters [cell_masters]
-  rebalance_partitions
+  rebalance_skew_groups
   balance_aclk keep_parasitics
   balance_test_clock keep_parasitics
 

@@ -1,0 +1,201 @@
+# ============================================================================
+# skew.tcl : clock pins moved by the slack of the paths on either side
+# ============================================================================
+
+# A skew group is a clock pin whose arrival the ECO may move: a partition's
+# clk pin, or the CLK pin of a clock gate, which carries every register
+# behind the gate along with it. A later arrival gives the paths that the
+# group captures more time and those that it launches less, and the reverse
+# for hold. The ECO moves each pin so that the worst setup slack on both
+# sides comes out equal, as far as hold allows.
+
+# Registers behind a clock gate, found through the buffers of its tree.
+proc gated_registers {gate} {
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  set registers {}
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+# The skew groups: each partition, and each clock gate with a tree of its
+# own. Each is a list of name, the clock pin (odb), the cells that launch
+# and capture, and the extra capture pins (the gate's enable).
+proc skew_groups {} {
+  set groups {}
+  foreach macro [block_macros] {
+    set name [$macro getName]
+    lappend groups [list $name [$macro findITerm clk] [get_cells $name] {}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers [gated_registers $inst]
+    if {[llength $registers] < 16} {
+      continue
+    }
+    set cells [get_cells [lmap name $registers {string map {[ \\[ ] \\]} $name}]]
+    lappend groups [list [$inst getName] [$inst findITerm CLK] $cells \
+      [sta_pin [$inst findITerm ENA]]]
+  }
+  return $groups
+}
+
+# The worst slack over every scene, or over the scenes named, of the paths
+# given by the options.
+proc worst_path_slack {kind scenes args} {
+  set worst 1e9
+  set corners [expr {[llength $scenes] ? [lmap scene $scenes {list -corner $scene}] : [list {}]}]
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay $kind {*}$corner {*}$args \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Setup and hold slack on both sides of a group: launch setup, capture
+# setup, then launch and capture hold at SS and at FF.
+proc group_slacks {cells enable} {
+  set slow {ss ss_capture}
+  set fast {ff ff_capture ff_shift}
+  set capture_setup [worst_path_slack max {} -to $cells]
+  set capture_hold_ss [worst_path_slack min $slow -to $cells]
+  set capture_hold_ff [worst_path_slack min $fast -to $cells]
+  if {[llength $enable]} {
+    set capture_setup [expr {min($capture_setup, [worst_path_slack max {} -to $enable])}]
+    set capture_hold_ss [expr {min($capture_hold_ss, [worst_path_slack min $slow -to $enable])}]
+    set capture_hold_ff [expr {min($capture_hold_ff, [worst_path_slack min $fast -to $enable])}]
+  }
+  return [list \
+    [worst_path_slack max {} -from $cells] $capture_setup \
+    [worst_path_slack min $slow -from $cells] [worst_path_slack min $fast -from $cells] \
+    $capture_hold_ss $capture_hold_ff]
+}
+
+# The shift of a group's clock pin at SS, in ps: half the difference of
+# its two setup slacks, if either is short of the margin. A shift at SS
+# comes out at about 0.6 of itself at FF. Hold may fall short by the
+# allowance, which the hold repair that follows buys back with buffers;
+# setup can't be bought back that way.
+proc skew_shift {slacks {margin 15.0} {allowance 40.0} {limit 100.0}} {
+  lassign $slacks launch capture launch_ss launch_ff capture_ss capture_ff
+  if {min($launch, $capture) >= $margin} {
+    return 0.0
+  }
+  set shift [expr {($launch - $capture) / 2.0}]
+  # Hold already short by more than the allowance, as before the first hold
+  # repair, stops the move rather than reversing it.
+  if {$shift > 0} {
+    set shift [expr {min($shift, max(0.0, min($capture_ss + $allowance, ($capture_ff + $allowance) / 0.6)))}]
+  } else {
+    set shift [expr {max($shift, -max(0.0, min($launch_ss + $allowance, ($launch_ff + $allowance) / 0.6)))}]
+  }
+  return [expr {max(-$limit, min($limit, $shift))}]
+}
+
+# The delay buffers of a group's pin, from the tree towards the pin, named
+# after the group. The walk goes up through single-load buffers, so that a
+# pin's own drive buffer, which the tree builder may have named, is passed.
+proc group_delays {name pin} {
+  set prefix "[string map {. _} $name]_clock_delay"
+  set chain {}
+  set net [$pin getNet]
+  for {set step 0} {$step < 48} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    if {[string match "$prefix*" [$inst getName]]} {
+      set chain [linsert $chain 0 $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# A delay buffer is added at the tree's end of the chain: ahead of the
+# first delay buffer, else ahead of the pin's own drive buffer when that
+# drives the pin alone, else ahead of the pin.
+proc add_group_delay {name pin cell} {
+  set prefix "[string map {. _} $name]_clock_delay"
+  set chain [group_delays $name $pin]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {[llength $chain]} {
+    set head [lindex $chain 0]
+    set load [sta_pin [$head findITerm A]]
+  } elseif {$driver ne "NULL" && [llength [$net getITerms]] == 2 \
+              && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set head [$driver getInst]
+    set load [sta_pin [$head findITerm A]]
+  } else {
+    set head [$pin getInst]
+    set load [sta_pin $pin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[[$head getMaster] isBlock]} {
+    set box [$pin getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMin] - round(2.0 * $dbu)}]
+  } else {
+    lassign [$head getLocation] x y
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $prefix -net_name $prefix]
+  join_region [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+# Each group's pin moves by its shift, within half a buffer, by adding or
+# removing delay buffers; a pin with none to remove stays.
+proc rebalance_skew_groups {} {
+  foreach group [skew_groups] {
+    lassign $group name pin cells enable
+    set slacks [group_slacks $cells $enable]
+    set shift [skew_shift $slacks]
+    set sta [sta_pin $pin]
+    set before [get_property $sta arrival_max_rise]
+    set target [expr {$before + $shift}]
+    set cell [expr {[[[$pin getInst] getMaster] isBlock] ? "BUFx12f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    set arrival $before
+    set changed 0
+    set half 10.0
+    while {$arrival > $target + $half && [llength [group_delays $name $pin]] && $changed > -24} {
+      remove_mux_delay [lindex [group_delays $name $pin] 0]
+      incr changed -1
+      set arrival [get_property $sta arrival_max_rise]
+    }
+    while {$arrival < $target - $half && $changed < 24} {
+      add_group_delay $name $pin $cell
+      incr changed
+      set arrival [get_property $sta arrival_max_rise]
+    }
+    utl::info FLW 82 [format "%s: setup %.1f launching, %.1f capturing; hold %.1f/%.1f launching, %.1f/%.1f capturing (SS/FF); shift %+.1f ps, %+d delay buffers, clock pin from %.1f to %.1f ps" \
+      $name {*}$slacks $shift $changed $before $arrival]
+  }
+}
