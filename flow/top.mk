@@ -178,4 +178,20 @@ ir-mbist-top:
 	  -D bank_views=$(TOP_BANK_VIEWS) --only power,ir -j $(IR_JOBS) --out $(TOP_IR_MBIST_OUT); \
 	  status=$$?; $(call power_figures,$(TOP_IR_MBIST_OUT)); exit $$status
 
-.PHONY: cts-top route-top eco-top finish-top gds-top scan-views signoff-top ir-top ir-mbist-top
+# ----------------------------------------------------------------------------
+# Boundary paths
+# ----------------------------------------------------------------------------
+
+# Route length, pin arrival and slack at SS of each partition's worst path
+# out and in, on the parasitics of a sign-off run of the top, for the
+# partition budgets of the constraints document.
+TOP_SPEF_DIR ?= $(BUILD)/signoff/ktr_top/parasitics
+
+boundary-top:
+	@test -f $(TOP_SPEF_DIR)/SS.spef || { echo "boundary-top: no $(TOP_SPEF_DIR)/SS.spef"; exit 1; }
+	@$(top_late_env) INPUT_DB=$(TOP_DIR)/final/ktr_top.odb PARASITICS=$(TOP_SPEF_DIR)/SS.spef \
+	  REPORT=$(TOP_DIR)/final/boundary.rpt $(call LAYOUT,scripts/boundary_paths.tcl,$(TOP_DIR)/final/boundary.log) \
+	  > /dev/null || { tail -5 $(TOP_DIR)/final/boundary.log; exit 1; }
+	@cat $(TOP_DIR)/final/boundary.rpt
+
+.PHONY: cts-top route-top eco-top finish-top gds-top scan-views signoff-top ir-top ir-mbist-top boundary-top
