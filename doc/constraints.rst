@@ -127,7 +127,8 @@ between a bank and the band, so each boundary path is one cycle from a top
 register, over at most 450 um of buffered route (about 150 ps on M6 or M7),
 to a bank register, or back to the top's response mux and its register. The
 split of the 1000 ps cycle below uses figures of the first synthesis at SS
-and is an estimate until the partition is routed.
+and is an estimate until the partition is routed. The routed top's routes
+are longer than the 450 um taken here: section 5.4 gives them.
 
 The path from the top into a bank is divided as follows.
 
@@ -199,6 +200,48 @@ Release, status, update, MBIST  40%, rising edge      55%, rising edge
 ``scan_mode``, ``scan_en`` and ``bist_mode`` carry the input budget too, but
 are constant in every mode. ``rst_n`` is synchronous at the partition, since
 the top's reset synchronizer drives it from a register.
+
+5.4 Routed boundary paths
+-------------------------
+
+``make boundary-top`` reports, for each partition of the routed top, the
+worst setup path at SS out of it and into it (static test inputs left
+out), with the routed length of the nets along it, the time at the
+partition pin and the slack. The table gives run N3 on the parasitics of
+its sign-off timing run; times count from the clock edge at the ``clk``
+port.
+
+========= ==== ======== ========= ======== =======================================
+Partition Side Route um Pin ps    Slack ps Path
+========= ==== ======== ========= ======== =======================================
+u_bank0   out  609      1019.6    10.4     ``lkp_ready`` to ``u_req_port3``
+u_bank0   in   484      1322.0    66.2     ``u_xbar`` to ``rel_slot[0]``
+u_bank1   out  301      1029.6    84.0     ``rel_ready`` to ``u_xbar``
+u_bank1   in   405      1209.2    145.2    ``u_xbar`` to ``rpl_grant``
+u_bank2   out  160      1035.0    104.7    ``rel_ready`` to ``u_xbar``
+u_bank2   in   586      1431.3    198.9    ``u_keyexp`` to ``upd_data[11]``
+u_bank3   out  372      1038.3    48.8     ``rel_ready`` to ``u_xbar``
+u_bank3   in   641      1591.5    45.9     ``u_keyexp`` to ``upd_data[110]``
+u_bank4   out  903      1131.6    -45.2    ``key_data[19]`` to ``u_xbar.beat_key``
+u_bank4   in   575      1524.8    63.9     ``u_keyexp`` to ``upd_data[31]``
+u_bank5   out  474      1062.2    22.8     ``rel_ready`` to ``u_req_port0``
+u_bank5   in   394      1454.9    89.1     ``u_xbar`` to ``lkp_cmd[2]``
+u_bank6   out  469      1082.4    50.0     ``key_valid`` to ``u_xbar``
+u_bank6   in   611      1475.9    51.5     ``u_core_reset_sync`` to ``rst_n``
+u_bank7   out  729      1069.8    -7.1     ``upd_ready`` to ``u_keyexp``
+u_bank7   in   775      1583.5    72.9     ``u_keyexp`` to ``upd_data[110]``
+========= ==== ======== ========= ======== =======================================
+
+The worst routes run 160 to 903 um, against the 450 um of section 5.1, and
+the longest belong to the north row, whose pins face the band across the
+south row. The partition's side of each budget holds (its own sign-off
+passes at 40% and 55%); the longer route falls on the top's side. On N3
+the top's side of the two longest paths out of the north row missed, while
+the paths into the same partitions kept 64 to 73 ps. The budgets therefore
+stay as section 5.3 gives them, and the top's ECO moves each partition's
+clock pin by the slack on its two sides (useful skew), which brings a far
+partition's outputs earlier at the cost of its inputs' margin. The route
+length in the table counts every branch of each net along the path.
 
 6. Exceptions
 =============

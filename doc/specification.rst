@@ -616,7 +616,10 @@ band adds about 19 um. Edges 1 to 2 and 8 to 9 each cross it once. On 8 to
 9 the partition's output register and its port buffer (BUFx6f then, BUFx16f
 now) take about 250 ps to the port, and after the route and the 30 ps uncertainty
 about 350 ps is left for the response mux and its setup. No register is
-needed in the band, and the twelfth cycle stays as margin.
+needed in the band, and the twelfth cycle stays as margin. Routed (run N3),
+the worst path from ``u_bank4`` into the crossbar took 903 um of wire and
+575 ps from the port to the register, and missed by 45 ps (constraints
+document, section 5.4).
 
 At placement, with ideal clocks at SS, the paths within 30 ps of the clock
 were the replay grant, the update port of ``u_bank7``, a status read and the
