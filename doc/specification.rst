@@ -282,6 +282,11 @@ injection can be slowed but never stalls a stream. In decryption order the
 pattern is irregular (at M = 6, beats 15 and 19 both read macro 2), and the
 writer must test the macro in every cycle.
 
+A macro's chip enable is high only in a cycle in which a stream reads it
+or a WRITE writes it, so a bank without a stream or an update leaves all
+of its macros disabled and they draw leakage only. The testbench holds
+every macro of the block to this in a quiet window after each power-up.
+
 The macro's Liberty exists for the typical corner only. Sign-off applies a
 10% derate to it, which takes the clock-to-output time from 0.218 to about
 0.24 ns. Every figure in this document that rests on that model (read path
