@@ -136,7 +136,17 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   # met it.
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 20
+  # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
+  # the platform's *xp* pattern bars. From run N4's routed database, hold
+  # repair with plain buffers took 10,001 of them (hold buffers 11.4 % of
+  # the cell area after the round); with the delay cells, on the same
+  # database and parasitics, 6,741 cells of 457 um2, about 7.2 % in all.
+  # They serve hold alone and are barred again before setup repair.
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
+                                  */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 3
+  set_dont_use $delay_cells
   repair_timing -setup -setup_margin 15
   lock_unchanged $masters LOCKED
   detailed_placement
