@@ -122,6 +122,59 @@ proc route_changes {} {
 # change, so their missing parasitics are taken as none.
 proc keep_parasitics {} {}
 
+# Over the middle of each partition the top's grid puts eight M7 straps
+# side by side (flow/ktr_top/pdn.tcl), so no M7 track crosses the south row
+# there. On runs N3 and N4 the nets into the north row's pins that lie
+# under them were the slew misses at sign-off (upd_data[105] of u_bank5:
+# 454 ps against 280 ps): their drivers stood right below the pin, and the
+# router climbed to M7 30 um away through the crowded top of the band on
+# M2 and M3. A buffer that drives such a pin alone, at a slew over the
+# given one, moves to the band's top row just beside the straps, on the
+# pin's side, and is legalized with the new cells.
+proc clear_centre_straps {masters_var {slew_over 200.0}} {
+  upvar $masters_var masters
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_top [tcl::mathfunc::min {*}[lmap macro [block_macros] {[$macro getBBox] yMin}]]
+  set moved 0
+  foreach macro [block_macros] {
+    set box [$macro getBBox]
+    if {[$box yMin] <= $band_top} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set offset [expr {[$pin xMin] - $centre}]
+      if {abs($offset) > round(3.0 * $dbu)} {
+        continue
+      }
+      if {[get_property [sta_pin $iterm] slew_max] <= $slew_over} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set side [expr {$offset >= 0 ? 1 : -1}]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$side > 0 ? $centre + round(4.0 * $dbu) : $centre - round(4.0 * $dbu) - $width}]
+      $inst setLocation $x [expr {$band_top - round(2.0 * $dbu)}]
+      dict unset masters [$inst getName]
+      incr moved
+    }
+  }
+  utl::info FLW 85 "$moved drivers of north-row pins under the centre straps moved beside them"
+}
+
 if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set original [net_pins]
 
@@ -135,6 +188,7 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   # missed the 320 ps limit by up to 105 ps where placement's estimate had
   # met it.
   repair_design -slew_margin 10
+  clear_centre_straps masters
   repair_timing -setup -setup_margin 20
   # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
   # the platform's *xp* pattern bars. From run N4's routed database, hold
