@@ -19,26 +19,16 @@ load_top_timing {scan_en}
 # Trees
 # ----------------------------------------------------------------------------
 
-# The partitions' clock pins leave the net while the tree is built. As
-# sinks with the insertion delay of their models (the SRAMs' 268 ps and
-# more), they drew the tree's upper levels to the band's top edge: on run
-# N4 the trunk ran 200 um along that edge and back, the injection domain's
-# branch was wire-bound and stood 65 ps before the mean register at SS and
-# 105 ps after it at FF. They join the register tree afterwards (below).
+# The partitions' clock pins are sinks with the insertion delay of their
+# models. The tree builder allows for the longest, that of the SRAMs, and
+# the pins are delayed to their port registers' latency further down.
 # Clock wires are estimated on M5, whose resistance is close to that of
-# the trunks on M5 to M7, and no wire of the tree runs over 60 um between
-# two of its cells, so that cells, not wires, set its delay at every
-# corner.
+# the trunks on M5 to M7.
 set_wire_rc -clock -layer M5
-
-set partition_clock_pins [lmap macro [block_macros] {$macro findITerm clk}]
-foreach iterm $partition_clock_pins {
-  $iterm disconnect
-}
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 25 -max_slew 45 -max_sink_slew 50 -distance_between_buffers 60
+  -max_skew 25 -max_slew 45 -max_sink_slew 50
 
 # ----------------------------------------------------------------------------
 # Root buffers at the clock ports
@@ -108,17 +98,6 @@ detailed_placement
 
 load_top_tree_timing
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Partition clock pins on the register tree
-# ----------------------------------------------------------------------------
-
-# Each partition pin joins the output of the clk tree's buffer nearest to
-# it among those that reach it early enough for a drive buffer and some
-# delay buffers (balance_partitions, after the trial route), so that its
-# port registers come level with the top's.
-hook_partition_clocks $partition_clock_pins {estimate_parasitics -placement}
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # clk and aclk at the crossing registers

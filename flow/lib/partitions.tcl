@@ -405,82 +405,6 @@ proc join_region {inst} {
   }
 }
 
-# Output nets of the clk tree's buffers, each with its driver.
-proc clk_tree_taps {} {
-  set taps {}
-  foreach iterm [clock_network_pins clk 0] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend taps [list $inst [$iterm getNet]]
-  }
-  return $taps
-}
-
-# Partition clock pins, taken off the net while the tree was built, join
-# the clk tree. Each takes the nearest tree buffer from which it can still
-# be reached before its target, the mean register arrival less the
-# partition's own latency, with the given margin and about 0.6 ps for each
-# um of buffered wire; the tree's root serves where no buffer does. A
-# chain of feed buffers, one every 60 um, carries the clock from there to
-# the spot below the pin where balance_partitions puts its drive buffer.
-proc hook_partition_clocks {pins estimate {margin 60.0}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set target [expr {[mean_register_arrival] - [partition_latency]}]
-  set band_top [tcl::mathfunc::min {*}[lmap macro [block_macros] {[$macro getBBox] yMin}]]
-  set taps {}
-  foreach tap [clk_tree_taps] {
-    lassign $tap inst net
-    set arrival [get_property [sta_pin [$inst findITerm Y]] arrival_max_rise]
-    if {$arrival ne ""} {
-      lappend taps [list $inst $net $arrival]
-    }
-  }
-  set taps [lsort -real -index 2 $taps]
-  if {![llength $taps]} {
-    utl::error FLW 83 "the clk tree has no buffer to take the partitions' clock pins"
-  }
-  foreach iterm $pins {
-    set macro [$iterm getInst]
-    set box [$iterm getBBox]
-    set x1 [$box xMin]
-    set y1 [expr {$band_top - round(2.0 * $dbu)}]
-    set best [lindex $taps 0]
-    set best_distance 1e18
-    foreach tap $taps {
-      lassign $tap inst net arrival
-      lassign [$inst getLocation] x y
-      set distance [expr {double(abs($x - $x1) + abs($y - $y1)) / $dbu}]
-      if {$arrival + 0.6 * $distance <= $target - $margin && $distance < $best_distance} {
-        set best_distance $distance
-        set best $tap
-      }
-    }
-    lassign $best inst net arrival
-    lassign [$inst getLocation] x0 y0
-    set distance [expr {double(abs($x0 - $x1) + abs($y0 - $y1)) / $dbu}]
-    $iterm connect $net
-    set feeds [expr {int(floor($distance / 60.0))}]
-    set prefix "[$macro getName]_clock_feed"
-    for {set step 1} {$step <= $feeds} {incr step} {
-      set share [expr {double($step) / ($feeds + 1)}]
-      set x [expr {($x0 + $share * ($x1 - $x0)) / double($dbu)}]
-      set y [expr {($y0 + $share * ($y1 - $y0)) / double($dbu)}]
-      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [sta_pin $iterm] \
-        -location [list $x $y] -buffer_name $prefix -net_name $prefix]
-      join_region [$block findInst [get_full_name $buffer]]
-    }
-    utl::info FLW 84 [format "%s/clk on the output of %s (%.1f ps, %.0f um away, %d feed buffers), target %.1f ps" \
-      [$macro getName] [$inst getName] $arrival $distance $feeds $target]
-  }
-  {*}$estimate
-}
-
 # The tree builder balances a partition's clock pin by the view's longest
 # latency, that of its SRAMs, so the partition's port registers are clocked
 # ahead of the top's and every output bit needs hold buffers. Buffers ahead
@@ -521,7 +445,7 @@ proc balance_partitions {estimate} {
     {*}$estimate
     set arrival [get_property [get_pins $name] arrival_max_rise]
 
-    while {$arrival < $target - $half && $count < 48} {
+    while {$arrival < $target - $half && $count < 24} {
       set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name] \
         -location $location \
         -buffer_name [$macro getName]_clock_delay -net_name [$macro getName]_clock_delay]
