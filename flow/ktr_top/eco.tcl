@@ -120,7 +120,6 @@ proc route_changes {} {
 # setup by 45 ps, and the injection gate, whose own tree is 240 ps deep,
 # kept its enable 45 ps short. Only short nets among the delay buffers
 # change, so their missing parasitics are taken as none.
-proc keep_parasitics {} {}
 
 # Over the middle of each partition the top's grid puts eight M7 straps
 # side by side (flow/ktr_top/pdn.tcl), so no M7 track crosses the south row
@@ -181,8 +180,8 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   global_route -start_incremental
   set masters [cell_masters]
   rebalance_skew_groups
-  balance_aclk keep_parasitics
-  balance_test_clock keep_parasitics
+  eco_balance_mux_input B1 aclk_delay crossing_gap
+  eco_balance_mux_input A1 test_clock_delay test_clock_gap
 
   # Slew on sign-off's parasitics: long nets from the north row's pins
   # missed the 320 ps limit by up to 105 ps where placement's estimate had

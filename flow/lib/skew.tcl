@@ -199,3 +199,46 @@ proc rebalance_skew_groups {} {
       $name {*}$slacks $shift $changed $before $arrival]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Crossing balance on extracted wires
+# ----------------------------------------------------------------------------
+
+# The clock stage's balance of the aclk mux inputs, for the ECO, where
+# parasitics are sign-off's and not estimated again: a net that a delay
+# buffer's removal joins keeps its old parasitics, and the arrival may
+# then not move. On run N7's second round the gap stayed at -20.9 ps while
+# all 13 delay buffers ahead of the aclk input were taken out one by one,
+# which put the AXI4-Lite domain some 400 ps early (setup -333 ps, hold
+# -216 ps). Here a change that moves the gap by less than 1 ps is undone
+# and ends the balance.
+proc eco_balance_mux_input {side prefix gap_proc} {
+  set half 16.0
+  set gap [$gap_proc]
+  set changed 0
+  while {abs($gap) > $half && abs($changed) < 8} {
+    if {$gap > 0} {
+      add_mux_delay $side $prefix
+      set step 1
+    } elseif {[first_mux_delay $side] ne ""} {
+      remove_mux_delay [first_mux_delay $side]
+      set step -1
+    } else {
+      break
+    }
+    set moved [$gap_proc]
+    if {abs($moved - $gap) < 1.0} {
+      if {$step > 0} {
+        remove_mux_delay [first_mux_delay $side]
+      } else {
+        add_mux_delay $side $prefix
+      }
+      utl::warn FLW 86 [format "%s: a delay buffer moved the gap by %.1f ps; undone, balance ends at %.1f ps" \
+        $prefix [expr {$moved - $gap}] $gap]
+      break
+    }
+    set gap $moved
+    incr changed $step
+  }
+  utl::info FLW 87 [format "%s: %+d delay buffers, gap %.1f ps" $prefix $changed $gap]
+}
