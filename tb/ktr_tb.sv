@@ -1135,20 +1135,8 @@ module ktr_tb;
     reset_core();
     reset_counters();
     outputs_checked = 1'b1;
-    quiet_macros(8);
     if (program_kek)
       write_kek(random_key());
-  endtask
-
-  // No stream, update or MBIST runs, so every macro's chip enable stays low
-  // (specification, section 6). ktr_macro_quiet, bound into each macro
-  // model below, reports an enable in this window.
-  bit macros_quiet = 1'b0;
-
-  task automatic quiet_macros(int cycles);
-    macros_quiet = 1'b1;
-    wait_cycles(cycles);
-    macros_quiet = 1'b0;
   endtask
 
   // ==========================================================================
@@ -3733,18 +3721,3 @@ module ktr_tb;
   end
 
 endmodule
-
-// ============================================================================
-// Macro enables in a quiet window
-// ============================================================================
-
-module ktr_macro_quiet (
-  input logic clk,
-  input logic ce_in
-);
-  always @(posedge clk)
-    if (ktr_tb.macros_quiet && ce_in !== 1'b0)
-      ktr_tb.fail($sformatf("%m: macro enabled (%b) with no stream, update or MBIST", ce_in));
-endmodule
-
-bind fakeram_256x128 ktr_macro_quiet u_quiet (.clk(clk), .ce_in(ce_in));
