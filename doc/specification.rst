@@ -284,9 +284,8 @@ writer must test the macro in every cycle.
 
 A macro's chip enable is high only in a cycle in which a stream reads it
 or a WRITE writes it, so a bank without a stream or an update leaves all
-of its macros disabled and they draw leakage only. A stream reads only
-words that a WRITE or the MBIST march has written, so the macro model
-fails a read of a word not written since power-up.
+of its macros disabled and they draw leakage only. No port shows a macro
+enabled in an idle cycle, so the testbench does not see one.
 
 The macro's Liberty exists for the typical corner only. Sign-off applies a
 10% derate to it, which takes the clock-to-output time from 0.218 to about

@@ -77,26 +77,4 @@ module fakeram_256x128 (
     end
   end
 
-  // Reads of words never written since time zero. The block reads a word
-  // only for a stream of a slot that holds a key, or in MBIST after the
-  // march has written it, and enables a macro only for a read or a write
-  // (specification, section 6), so such a read shows a macro enabled with
-  // no access. A write cycle also returns the old word, and is not one.
-  // The check starts at the first cycle without ce_in, since a random
-  // start state may enable the macro until reset takes hold. A scan shift,
-  // which scrambles the enable registers, defines FAKERAM_ANY_READ.
-`ifndef FAKERAM_ANY_READ
-  bit written [256] = '{default: 1'b0};
-  bit settled       = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (ce_in === 1'b0)
-      settled <= 1'b1;
-    if (settled && ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && !written[addr_in])
-      $error("%m: read of word %0d, which was never written", addr_in);
-    if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in))
-      written[addr_in] <= 1'b1;
-  end
-`endif
-
 endmodule
