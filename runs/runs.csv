@@ -74,3 +74,11 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-26,ktr_top,48,detailed route (run N3),-0.345,,-0.069,0,9,,,2026-12-26-top-extraction-strip-ir
 2026-12-26,ktr_top,48,ECO round 1 (run N3),-0.044,,0.004,0,16,7736,56597,2026-12-26-top-extraction-strip-ir
 2026-12-26,ktr_top,48,ECO round 2 and reroute (run N3),-0.047,-2.623,0.003,0,0,7921,57902,2026-12-26-top-extraction-strip-ir
+2026-12-26,ktr_top,48,ECO round 1 (run N4),-0.0137,-0.0285,0.0041,0,12,7933,58378,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,ECO round 2 and reroute (run N4),-0.0030,-0.0030,0.0029,0,0,8161,61192,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,final on sign-off's extraction (run N4),-0.0116,-0.0685,0.0037,,,8161,61192,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,ECO round 1 with delay cells (run N5),-0.0137,-0.0250,0.0044,0,8,7590,55430,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,clock tree without partition pins (run N6),-0.3129,-277.406,-0.1240,,,7192,48435,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,detailed route (run N6),-0.2837,-170.038,-0.0972,0,157,7192,48435,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,ECO round 1 (run N7),-0.0137,-0.0250,0.0044,0,16,7590,55427,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,ECO round 2 and reroute (run N7),-0.3389,-23.827,-0.2077,0,0,8265,64202,2026-12-26-top-useful-skew-clock-tree
