@@ -82,3 +82,5 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-26,ktr_top,48,detailed route (run N6),-0.2837,-170.038,-0.0972,0,157,7192,48435,2026-12-26-top-useful-skew-clock-tree
 2026-12-26,ktr_top,48,ECO round 1 (run N7),-0.0137,-0.0250,0.0044,0,16,7590,55427,2026-12-26-top-useful-skew-clock-tree
 2026-12-26,ktr_top,48,ECO round 2 and reroute (run N7),-0.3389,-23.827,-0.2077,0,0,8265,64202,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,ECO round 2 and reroute (run N8),-0.0067,-0.0167,-0.0172,0,0,7802,58712,2026-12-26-top-useful-skew-clock-tree
+2026-12-26,ktr_top,48,final on sign-off's extraction (run N8),-0.0605,-6.849,-0.0111,,,7802,58712,2026-12-26-top-useful-skew-clock-tree

@@ -84,15 +84,21 @@ report, a review or a failing test, and the record that gives it.
 - Top electrical, whole run on N3: 8 to 10 slew misses at north-row
   partition pins (worst 453.8 ps against 280.4 ps). The pins lie under the
   eight M7 straps over the middle of the south partitions; the ECO now
-  moves their drivers beside the straps (runs N7 and N8, not judged yet).
+  moves their drivers beside the straps: 3 misses remain on N8, none of
+  them under the straps.
 - Top hold buffers: 10.7% on N3 and 13.8% on N4 against under 10%. Hold
   repair may now use the kit's delay cells: 7.2% after the first ECO
-  round of runs N5 and N7.
+  round of runs N5 and N7, 9.7% at the end of N8.
 - A clock tree built without the partition pins (run N6) cut hold at the
   clock stage from -294 to -64 ps at FF but left 967 M7 shorts over the
   south row's west end in the first ECO round; it was reverted.
 - Run N8 (ECO rounds with skew groups, delay cells, the moved drivers and
-  a guarded crossing balance) is the candidate layout; see the record.
+  a guarded crossing balance; flow at a54cde7) had no sign-off run. On
+  sign-off's extraction in a probe session: func SS setup -5.4 ps, capture
+  SS -60.5 ps (response outputs), FF hold -11.1 ps (AXI4-Lite key
+  registers into `u_inject`), 3 slew misses, hold buffers 9.7%. It is
+  better than N3 in func setup, slew and hold buffers and worse in capture
+  setup and hold, so N3 stays the layout of record.
 - Scan wire share of the partition, 5.13% against 5%: the enable tree
   takes 7,370 um. The top meets it at 5.00% on N3.
 - A mutant survived the whole run on N3 (the read pipe's `memory_enable`
