@@ -174,6 +174,85 @@ proc clear_centre_straps {masters_var {slew_over 200.0}} {
   utl::info FLW 85 "$moved drivers of north-row pins under the centre straps moved beside them"
 }
 
+# Hold buffers on setup paths
+# A round's clock moves and the next round's hold repair leave hold
+# buffers on paths that then miss setup. On run N8 the capture mode's
+# response outputs missed by 60 ps through four delay cells that the first
+# round had added, with 121 ps of hold left at FF, and hold repair had
+# also turned 115 port buffers into delay cells. A hold buffer on a path
+# short of the setup margin comes out where every path through it keeps
+# the hold margin without its early delay. The net on the port's side
+# stays, so that no port loses its net.
+proc hold_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match HB* $master] || ([string match hold* [$inst getName]] && [string match BUF* $master])}]
+}
+
+proc early_delay {inst} {
+  set input [sta_pin [$inst findITerm A]]
+  set output [sta_pin [$inst findITerm Y]]
+  return [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                    [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+}
+
+proc remove_hold_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$input getBTerms]]} {
+    if {[llength [$output getBTerms]]} {
+      return 0
+    }
+    set kept $input
+    set gone $output
+  } else {
+    set kept $output
+    set gone $input
+  }
+  foreach iterm [$gone getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $kept
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gone
+  return 1
+}
+
+proc remove_spare_hold_buffers {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [hold_buffer $inst] && ![dict exists $candidates $name]} {
+        dict set candidates $name [get_property $path slack]
+      }
+    }
+  }
+  set removed 0
+  foreach {name slack} [lsort -stride 2 -index 1 -real $candidates] {
+    set inst [$block findInst $name]
+    set output [sta_pin [$inst findITerm Y]]
+    if {[get_property $output slack_max] >= $setup_margin} {
+      continue
+    }
+    set delay [early_delay $inst]
+    if {[get_property $output slack_min] - $delay < $hold_margin} {
+      continue
+    }
+    incr removed [remove_hold_buffer $inst]
+  }
+  utl::info FLW 94 [format "%d of %d hold buffers on paths under %.0f ps of setup slack removed" \
+    $removed [dict size $candidates] $setup_margin]
+}
+
 if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set original [net_pins]
 
@@ -201,6 +280,7 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   repair_timing -hold -hold_margin 3
   set_dont_use $delay_cells
   repair_timing -setup -setup_margin 15
+  remove_spare_hold_buffers 15 5
   lock_unchanged $masters LOCKED
   detailed_placement
   lock_unchanged $masters PLACED
