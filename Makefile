@@ -319,7 +319,7 @@ ci-early: place-bank views-bank place-top
 
 ci:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-function test-macro-read
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan

@@ -282,10 +282,19 @@ injection can be slowed but never stalls a stream. In decryption order the
 pattern is irregular (at M = 6, beats 15 and 19 both read macro 2), and the
 writer must test the macro in every cycle.
 
-A macro's chip enable is high only in a cycle in which a stream reads it
-or a WRITE writes it, so a bank without a stream or an update leaves all
-of its macros disabled and they draw leakage only. No port shows a macro
-enabled in an idle cycle, so the testbench does not see one.
+A macro's chip enable is high only in a cycle in which a stream reads it,
+a WRITE writes it or the MBIST march accesses it, so a bank without a
+stream or an update leaves all of its macros disabled and they draw leakage
+only. ``rst_n`` clears the enables and ``bist_mode``, so every macro is
+disabled from edge 5 of a reset (section 9) until the bank leaves it. A
+stream reads only words that a WRITE or the march has written since
+power-up.
+
+A macro enabled in an idle cycle only reads, and no port shows it. The
+testbench's macro model therefore fails a read of a word not written since
+power-up. It checks only once the macro has been disabled for eight cycles
+in a row, which every reset of the minimum length gives, because a random
+start state can enable a macro until the reset reaches the bank.
 
 The macro's Liberty exists for the typical corner only. Sign-off applies a
 10% derate to it, which takes the clock-to-output time from 0.218 to about

@@ -75,7 +75,7 @@ define scan_sim
 scan-sim-$(subst ktr_,,$(1)): $(CHECKS)/$(1)/scan_chains.def $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/$(1)/scan_sim
 	@echo "$(1) scan shift"
-	@$$(call GATE_SIM,$(CELL_MODELS) $(SRAM_MODEL) $(2) $(3) -I$(CHECKS)/$(1) tests/scan_shift_tb.sv, \
+	@$$(call GATE_SIM,$(CELL_MODELS) +define+FAKERAM_ANY_READ $(SRAM_MODEL) $(2) $(3) -I$(CHECKS)/$(1) tests/scan_shift_tb.sv, \
 	  scan_shift_tb,$(CHECKS)/$(1)/scan_sim) > $(CHECKS)/$(1)/scan_sim/run.log 2>&1 \
 	  || { grep -v '^- ' $(CHECKS)/$(1)/scan_sim/run.log | tail -25; exit 1; }
 	@grep '^scan shift\|SCAN SHIFT' $(CHECKS)/$(1)/scan_sim/run.log
@@ -91,7 +91,7 @@ SCAN_BAD = $(CHECKS)/tests/scan_bad
 test-scan-sim: $(CHECKS)/ktr_bank/scan_chains.def $(CELL_MODELS)
 	@mkdir -p $(SCAN_BAD)
 	@tclsh tests/cases/scan_chains_bad.tcl $(CHECKS)/ktr_bank/scan_chains.svh $(SCAN_BAD)/scan_chains.svh
-	@if $(call GATE_SIM,$(CELL_MODELS) $(SRAM_MODEL) $(BANK_CHECK_NETLIST) -I$(SCAN_BAD) \
+	@if $(call GATE_SIM,$(CELL_MODELS) +define+FAKERAM_ANY_READ $(SRAM_MODEL) $(BANK_CHECK_NETLIST) -I$(SCAN_BAD) \
 	  tests/scan_shift_tb.sv,scan_shift_tb,$(SCAN_BAD)) > $(SCAN_BAD)/run.log 2>&1; then \
 	  echo "the scan shift passed a wrong chain definition"; exit 1; fi
 	@grep -q '^chain 5: the walking one took' $(SCAN_BAD)/run.log \

@@ -69,4 +69,24 @@ bench-count: $(BENCH_BINARY)
 	tail -3 $(BENCH_DIR)/logs/count_limit.log; \
 	grep -v '^- ' $(BENCH_DIR)/logs/count_limit.log | tail -1 | grep -qx 'BENCH PASS'
 
-.PHONY: bench bench-build bench-count
+# ----------------------------------------------------------------------------
+# Failing case of the macro read check
+# ----------------------------------------------------------------------------
+
+# A copy of the RTL whose macros are enabled in every cycle outside reset
+# must fail the streams run on a read of an unwritten word
+BENCH_BAD_DIR := $(BENCH_DIR)/enable_stuck
+
+test-macro-read:
+	@sh tests/cases/read_pipe_enable_stuck.sh $(BENCH_BAD_DIR)/rtl $(BENCH_RTL)
+	@verilator $(BENCH_VFLAGS) --Mdir $(BENCH_BAD_DIR)/obj $(addprefix $(BENCH_BAD_DIR)/rtl/,$(BENCH_RTL)) \
+	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BAD_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_BAD_DIR)/build.log; exit 1; }
+	@if $(BENCH_BAD_DIR)/obj/Vktr_tb +test=streams +period_ns=$(BENCH_PERIOD) > $(BENCH_BAD_DIR)/run.log 2>&1 \
+	  && [ "$$(grep -v '^- ' $(BENCH_BAD_DIR)/run.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "the bench passed the RTL whose macros are always enabled"; exit 1; fi
+	@grep -m1 'which was never written' $(BENCH_BAD_DIR)/run.log \
+	  || { echo "the bench failed the bad RTL for another reason"; tail -20 $(BENCH_BAD_DIR)/run.log; exit 1; }
+	@echo "the macro model rejects the RTL whose macros are always enabled, as it must"
+
+.PHONY: bench bench-build bench-count test-macro-read

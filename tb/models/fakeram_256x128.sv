@@ -77,4 +77,36 @@ module fakeram_256x128 (
     end
   end
 
+  // Reads of unwritten words
+  // The block reads only words that a WRITE or the MBIST march has written
+  // since power-up, so any other read is an error. The check arms after
+  // eight cycles in a row without ce_in, which every reset gives, because a
+  // random start state can enable the macro until reset reaches the bank.
+  // A scan shift loads the enable registers with chain data, and its
+  // simulation defines FAKERAM_ANY_READ.
+`ifndef FAKERAM_ANY_READ
+  localparam int QUIET_CYCLES = 8;
+
+  bit written [256] = '{default: 1'b0};
+  int quiet         = 0;
+  bit armed         = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      if (quiet < QUIET_CYCLES)
+        quiet <= quiet + 1;
+      if (quiet == QUIET_CYCLES - 1)
+        armed <= 1'b1;
+    end else begin
+      quiet <= 0;
+    end
+
+    if (armed && ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && !written[addr_in])
+      $error("%m: read of word %0d, which was never written", addr_in);
+
+    if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in))
+      written[addr_in] <= 1'b1;
+  end
+`endif
+
 endmodule

@@ -38,7 +38,7 @@ useful skew, delay cells and register tree); the run table is
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
 | Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; partition 30 of 30, control passes | whole sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20, and 20 of 20 with the macro read check; partition 30 of 30, control passes | whole sign-off runs; top `--only mutants` for the read check |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
 | Top size | about 19,000 own instances | 29,248 at synthesis, 57,902 routed | run N3 |
@@ -101,11 +101,15 @@ report, a review or a failing test, and the record that gives it.
   setup and hold, so N3 stays the layout of record.
 - Scan wire share of the partition, 5.13% against 5%: the enable tree
   takes 7,370 um. The top meets it at 5.00% on N3.
-- A mutant survived the whole run on N3 (the read pipe's `memory_enable`
-  of `u_bank7` stuck at 1), which no port shows; sign-off's `mutants`
-  passes with it. Two tests that saw it were taken out (one reached inside
-  the design, one failed the random-start run under the mutant harness for
-  a reason not yet found); see the record.
+- The mutant that survived the whole run on N3 (the read pipe's
+  `memory_enable` of `u_bank7` stuck at 1, which no port shows) is now
+  caught by the macro model, which fails a read of a word not written
+  since power-up once reset has held the macro disabled for eight cycles.
+  An earlier form of the check armed within the few random-start edges
+  before reset reaches the banks, and failed the mutant harness's
+  random-start run there (record of the macro read check). Sign-off's
+  `mutants` on the top now catches 30 of 30 and 20 of 20, but no whole
+  sign-off run has used the new model yet.
 - `make signoff` from a clean checkout has not been run end to end.
 
 ## Documents
@@ -142,7 +146,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's known answers, the sign-off command on the
-RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the partition's flow through
+RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the macro model's
+read check on its failing case, the partition's flow through
 global placement with its constraint, macro and supply checks and an
 equivalence proof of that netlist against the RTL, both levels placed with
 `signoff run --early` on each, and the floorplan and scan checks with their
@@ -154,10 +159,11 @@ and the own checks), `make route-top gds-top` and the partition's
 `make views-bank-corners gds-bank` (single levels), `make ir-bank`,
 `make ir-mbist-bank`, `make ir-top` and `make ir-mbist-top` (IR drop under
 each load), `make flat-timing` (flat timing across the hierarchy), `make
-bench` (the testbench in Verilator), `make model` (Murphi models, outside
-CI, needs the Debian package rumur), `make scan-views` (the scan-chain definitions of both
-routed levels), `make -k checks` (the own checks on the routed levels),
-`make pictures`.
+bench` (the testbench in Verilator), `make test-macro-read` (the macro
+model's read check against RTL whose macros are always enabled), `make
+model` (Murphi models, outside CI, needs the Debian package rumur), `make
+scan-views` (the scan-chain definitions of both routed levels), `make -k
+checks` (the own checks on the routed levels), `make pictures`.
 
 Needed tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD, Verilator, Yosys, KLayout, Python 3, and the
