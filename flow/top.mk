@@ -61,15 +61,20 @@ $(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco2,$(TOP_DIR)/eco/eco.od
 $(eval $(call top_late_stage,reroute,flow/ktr_top/reroute.tcl,eco2,$(TOP_DIR)/eco2/eco.odb,$(TOP_DIR)/eco2/eco.drc.rpt))
 $(TOP_DIR)/eco2/reroute.odb: MARKERS = $(TOP_DIR)/eco2/eco.drc.rpt
 
-# Fill goes on the rerouted database, or on the routed one where no ECO
-# ran.
-TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/reroute.odb
+# Drivers of partition pins still over the slew limit on sign-off's
+# extraction are sized up, and their nets routed again.
+$(eval $(call top_late_stage,slew,flow/ktr_top/slew.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef))
+
+# Fill goes on the database of the last ECO step, or on the routed one
+# where no ECO ran.
+TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/slew.odb
 
 $(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),))
 
 # The layout tool takes the thread count from THREADS.
 $(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \
-  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/eco2/reroute.odb $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
+  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/eco2/reroute.odb $(TOP_DIR)/eco2/slew.odb \
+  $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/final/ktr_top.def: $(TOP_DIR)/final/ktr_top.odb
 	@test -f $@
@@ -81,6 +86,9 @@ $(TOP_DIR)/eco/eco.def: $(TOP_DIR)/eco/eco.odb
 	@test -f $@
 
 $(TOP_DIR)/eco2/eco.drc.rpt: $(TOP_DIR)/eco2/eco.odb
+	@test -f $@
+
+$(TOP_DIR)/eco2/reroute.def: $(TOP_DIR)/eco2/reroute.odb
 	@test -f $@
 
 # Parasitics of a routed DEF from sign-off's extractor; see extract.tcl.

@@ -60,3 +60,4 @@ if {$left} {
 
 check_supplies 0
 save_stage reroute
+write_def [stage_file reroute def]
