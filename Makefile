@@ -292,7 +292,15 @@ endef
 $(eval $(call picture,ktr_bank))
 $(eval $(call picture,ktr_top))
 
-pictures: $(IMAGES)/ktr_bank_placed.png $(IMAGES)/ktr_top_placed.png
+# The routed top, with the partitions' abstracts
+$(IMAGES)/ktr_top_routed.png: $(TOP_DIR)/final/ktr_top.def flow/lib/routed_picture.tcl
+	@mkdir -p $(@D)
+	@echo "ktr_top routed picture"
+	@QT_QPA_PLATFORM=offscreen CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(SRAM_LEF) $(TOP_BANK_VIEWS)/ktr_bank.lef' \
+	  DEF=$< PNG=$@ openroad -no_splash -exit flow/lib/routed_picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1 \
+	  || { tail -5 $(TOP_DIR)/routed_picture.log; exit 1; }
+
+pictures: $(IMAGES)/ktr_bank_placed.png $(IMAGES)/ktr_top_placed.png $(IMAGES)/ktr_top_routed.png
 
 # ============================================================================
 # Testbench and layout checks

@@ -84,3 +84,7 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-26,ktr_top,48,ECO round 2 and reroute (run N7),-0.3389,-23.827,-0.2077,0,0,8265,64202,2026-12-26-top-useful-skew-clock-tree
 2026-12-26,ktr_top,48,ECO round 2 and reroute (run N8),-0.0067,-0.0167,-0.0172,0,0,7802,58712,2026-12-26-top-useful-skew-clock-tree
 2026-12-26,ktr_top,48,final on sign-off's extraction (run N8),-0.0605,-6.849,-0.0111,,,7802,58712,2026-12-26-top-useful-skew-clock-tree
+2026-12-27,ktr_top,48,ECO round 1 (run N9),-0.0040,-0.0154,-0.0643,0,,7389,51858,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_top,48,ECO round 2 and reroute (run N9),-0.0036,-0.0036,0.0035,0,0,7463,53038,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_top,48,final on sign-off's extraction (run N9),0.0114,0.0000,0.0002,,,7463,53038,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_top,48,slew step and final on sign-off's extraction (run N10),0.0114,0.0000,0.0003,,0,7464,53038,2026-12-27-top-clock-gates-hold-recovery
