@@ -90,17 +90,20 @@ dict for {name figures} [slew_violators] {
 # Placement and routing of the sized drivers
 # ----------------------------------------------------------------------------
 
+# Only the cells locked here are freed again. Freeing every locked cell
+# left run N10's partitions PLACED, and sign-off's legality check failed
+# them on padding.
 if {[dict size $resized]} {
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
