@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 BANK_LATE_FLOW = flow/lib/design.tcl flow/lib/checks.tcl flow/lib/corners.tcl \
-                 flow/lib/figures.tcl flow/lib/ports.tcl
+                 flow/lib/figures.tcl flow/lib/ports.tcl flow/lib/scan.tcl
 BANK_LATE_LIBS = $(CELL_LEFS) $(call cell_libs,SS) $(call cell_libs,FF) \
                  $(SRAM_LEF) $(SRAM_LIB) $(DONT_USE)
 

@@ -7,6 +7,7 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/figures.tcl
 source flow/lib/ports.tcl
+source flow/lib/scan.tcl
 
 read_corner_libraries
 open_layout $::env(INPUT_DB)
@@ -134,6 +135,16 @@ foreach pin $srams {
   utl::info FLW 50 "[[$pin getInst] getName] clocked beside [$leaf getName]"
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The tree builder moves the clock gates, by 17 um at the median and up to
+# 110 um, and the enable tree built at placement still reaches where they
+# stood. It is built again where they now stand.
+rebuild_enable_tree scan_en {32 16}
+
 global_connect
 detailed_placement
 

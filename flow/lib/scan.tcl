@@ -517,6 +517,9 @@ proc buffer_loads {root loads sizes master prefix} {
 # core, and routed they made up most of the scan wire. The tree behind the
 # port's buffer is taken apart and built again by location, with loads
 # that saw the enable inverted kept behind one inverter of their own.
+# Timing-driven placement adds clock inverters (CKINVDC) to the tree, so
+# every buffer and inverter family is taken apart, or the loads behind
+# those inverters keep their fanout buffering.
 proc rebuild_enable_tree {port sizes} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -547,9 +550,9 @@ proc rebuild_enable_tree {port sizes} {
       }
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)x} $name]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
         lappend tree $inst
-        set polarity [expr {[string match INV* $name] ? !$inverted : $inverted}]
+        set polarity [expr {[regexp {^(CK)?INV} $name] ? !$inverted : $inverted}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [list [$output getNet] $polarity]
@@ -571,18 +574,20 @@ proc rebuild_enable_tree {port sizes} {
       [lindex $load 0] disconnect
     }
   }
+  # Nets go only once every cell of the old tree has gone, since a net left
+  # behind would take the name of one in the new tree.
+  set nets {}
   foreach inst $tree {
-    set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
       }
     }
     odb::dbInst_destroy $inst
-    foreach net $nets {
-      if {$net ne $root && ![llength [$net getITerms]]} {
-        odb::dbNet_destroy $net
-      }
+  }
+  foreach net $nets {
+    if {$net ne $root && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
     }
   }
 
