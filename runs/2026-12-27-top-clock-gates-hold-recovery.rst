@@ -133,11 +133,91 @@ extraction no slew violation is left, setup is +11.4 ps (func) and +5.4 ps
 (capture) at SS, and hold +3.2 ps (func) and +0.3 ps (capture, shift) at
 FF. Port register skew was not measured in the probe.
 
-6. Not checked
+6. Whole sign-off run on N10, and run N11
+=========================================
+
+``signoff run signoff/ktr_top.toml -j 12 --record`` on run N10's final
+DEF, GDS and netlist (copied aside), with the partition of record, beside
+the own checks and study runs of this pass, took 3 hours 50 minutes::
+
+   SIGNOFF FAIL ktr_top (not signed off): 27 passed; failed: placement,
+   clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+``slack`` passed 96 of 96 checks and ``electrical`` 25 of 25. The worst
+figures from its reports:
+
+=========== ============== ============= ============= ============
+Mode        Setup SS (ps)  Hold SS (ps)  Hold FF (ps)  Slew misses
+=========== ============== ============= ============= ============
+func        +11.4          +19.0         +4.3          0
+capture     +5.4           +19.0         +2.4          0
+shift       0.0            +19.0         +2.4          0
+mbist       +11.4          +19.0         +4.3          0
+=========== ============== ============= ============= ============
+
+DRC (544 of 2,720 windows), LVS, routing, IR under the workload (0.42 % VDD,
+0.44 % VSS), the grid, macros, crossings, equivalence, the RTL check,
+power, corners, parasitics, the SDC, constraints, exceptions, bench,
+coverage, gate-level simulation and mutants (30 of 30, control 20 of 20,
+with the macro read check) passed. Two checks failed::
+
+   FAIL  clocks       36 of 38 items passed
+         fail port_skew/capture/TT/clk: 0.05478 ns (at most 0.05),
+           u_axi_regs.ar_addr_q[5]$_DFFE_PP_/CLK at 0.615, mean 0.5602;
+           4 of 1997 port registers over
+         fail port_skew/capture/FF/clk: 0.054712 ns (at most 0.05), ...
+   FAIL  placement    3 of 4 items passed
+         fail legal: check_placement: padding (2): u_bank5, u_bank6
+
+Port register skew passes at SS in every mode. In capture the AXI4-Lite
+domain runs on clk through the test clock mux, and the ECO balances the
+delay buffers ahead of the mux (``test_clock_gap``) on SS timing alone.
+The placement failure came from the slew step, which freed every locked
+cell after legalizing the sized driver, so the partitions and two other
+fixed cells came out PLACED. The step now frees only what it locked
+(084acdb). Run N11 is N10 with that fix: its DEF differs from N10's only
+in those statuses, its netlist is the same, and its GDS differs only in
+time stamps. ``signoff run --only placement`` on N11 passed 4 of 4.
+
+The own checks ran on N10's netlist and DEF: ``stats-top`` passed (SLVT
+18.0 %, hold buffers 5.94 % of 7,464 um2, scan wires 4.99 % of 1,900,886
+um), as did the scan shift simulation (16 chains, 17,098 shifts, no
+mismatch), the four-state reset check on the routed netlists (240 cycles)
+and MBIST through the TAP (48 macros). Flat timing with the whole run's
+SPEF met every mode and corner: setup at SS +11.4 ps (func, mbist) and
++5.4 ps (capture), hold at FF +3.2 ps (func, mbist) and +0.3 ps (capture,
+shift).
+
+7. Run N12 on the rebuilt partition
+==================================
+
+Run N12 is the whole top flow at 92e8a46, on the views of the partition
+whose scan enable tree is rebuilt after the clock tree (study run C of the
+record of the scan enable tree). It ran in a build folder of its own,
+from the floorplan on, at four threads.
+
+============================== ========== ========== ======== ======== =========
+Stage (run N12)                Setup (ps) Hold FF    Limits   Cells    Hold
+                                          (ps)                         buffers
+============================== ========== ========== ======== ======== =========
+Clock tree, estimated          -176.0     -181.7              45,938   0.4 %
+Routed, extracted              -266.0     -83.3               45,938   0.4 %
+ECO round 1, after             -44.2      -17.9      0        49,260   3.0 %
+ECO round 2, after             -0.0       +3.3       0        50,414   3.9 %
+Final, sign-off's extraction   -2.1       -4.2       0        50,414   3.9 %
+============================== ========== ========== ======== ======== =========
+
+On sign-off's extraction, in a probe session, setup misses by 0.4 ps
+(func) and 2.1 ps (capture) at SS from ``inj_valid`` into
+``u_inject.frame_wrapped[93]``, and hold at FF by 4.2 ps (func) and 2.1 ps
+(capture, shift) from ``inj_data[62]`` into ``u_inject.frame_header[62]``.
+The slew step found nothing to size. These last paths need an ECO step
+of their own, which the flow does not have yet.
+
+8. Not checked
 ==============
 
-* The hold margin at FF in capture and shift is 0.3 ps on N10. The
-  probe's figures matched sign-off's on N9 in func at SS; the whole run
-  decides the rest.
+* No whole run on N11; only its placement was judged again.
+* Port register skew was not measured by the flow at TT or FF.
 * The ECO log of N9's first round was overwritten by a restarted run, so
   its skew-group lines are not kept; its summary lines are above.

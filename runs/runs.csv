@@ -88,3 +88,6 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-27,ktr_top,48,ECO round 2 and reroute (run N9),-0.0036,-0.0036,0.0035,0,0,7463,53038,2026-12-27-top-clock-gates-hold-recovery
 2026-12-27,ktr_top,48,final on sign-off's extraction (run N9),0.0114,0.0000,0.0002,,,7463,53038,2026-12-27-top-clock-gates-hold-recovery
 2026-12-27,ktr_top,48,slew step and final on sign-off's extraction (run N10),0.0114,0.0000,0.0003,,0,7464,53038,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_top,48,ECO round 2 and reroute (run N12),-0.0000,0.0000,0.0033,0,0,7201,50414,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_top,48,final on sign-off's extraction (run N12),-0.0021,-0.0023,-0.0042,,,7201,50414,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_top,48,whole sign-off run (run N10),0.0000,,0.0024,,0,7464,53038,2026-12-27-top-clock-gates-hold-recovery

@@ -10,27 +10,37 @@ its in-flight commands have drained. The block is built in ASAP7 for
 48 slots and six 256x128 SRAMs each) under one top (`ktr_top`), with
 AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
-![Placed top level](doc/images/ktr_top_placed.png)
+![Routed top level, run N10](doc/images/ktr_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. The partition (`ktr_bank`) is: its
-whole sign-off run ends `SIGNOFF PASS ktr_bank: 27 passed`, on commit
-858abfb as on aae1176, and its layout has not changed since; its abstract
-now writes each M6 supply strap in pieces (08e2583), which no partition
-run has judged yet. The top (`ktr_top`) has had its first whole sign-off
-run, on run N3 (flow at commits 150a4d1 to 0af3c8c): `SIGNOFF FAIL
-ktr_top (not signed off): 26 passed; failed: record; open: slack, clocks,
-electrical`. Every check passes but three, which stand as pending rows
-with the run's figures (SS setup -46.2 ps, port register skew 51.6 ps
-against 50 ps, 8 to 10 slew misses at partition pins), and `record`,
-which failed only on a stale pending row for itself, since removed; the
-run wrote its figures to `runs/signoff.csv`. Runs N4 to N8 of the late
-stages tried the fixes that this pass found (see Open work); none of them
-has a sign-off run yet. RTL is frozen (section below). The figures come
-from the runs recorded in `runs/` (this pass: the record of the top's
-useful skew, delay cells and register tree); the run table is
-`runs/runs.csv`.
+The design is **not signed off**. The partition (`ktr_bank`) passed its
+whole sign-off run (`SIGNOFF PASS ktr_bank: 27 passed`, on 858abfb as on
+aae1176) with the layout of record, whose scan wires are 5.13% against 5%
+(own check). The partition flow at 92e8a46 builds the scan enable tree
+again after the clock tree and meets that target (4.49%, study run C in
+the record of the scan enable tree); no whole run has used it yet. `make`
+at this commit therefore builds that partition, and the top on its views
+(run N12), not the layouts of record, which come from the flow at 084acdb.
+
+The top (`ktr_top`) had its second whole sign-off run, on run N10 (flow at
+5e8adad, partition of record): `SIGNOFF FAIL ktr_top (not signed off): 27 passed;
+failed: placement, clocks`. Setup, hold and slew now pass in every mode
+and corner, as do DRC, LVS, routing, IR, the grid, crossings, equivalence,
+the bench, coverage, gate-level simulation and mutants.
+`clocks` failed on port register skew in capture mode at TT and FF (54.8
+ps against 50 ps, 4 of 1,997 port registers, the AXI4-Lite address
+registers), which stands as a pending row. `placement` failed because
+N10's last ECO step had left two partitions unfixed (padding check on `u_bank5` and `u_bank6`). Run N11 (flow at
+084acdb) is the same layout with every fixed cell kept fixed: its DEF
+differs from N10's only in those statuses, its netlist is the same and its
+GDS differs only in time stamps. `signoff run --only placement` passes on
+N11 (4 of 4), so N11 is the layout of record, and a whole run on it is the
+next step. RTL is frozen (section below). The figures come from the runs
+recorded in `runs/` (this pass: the records of the top's clock gates and
+hold buffer recovery, of the macro read check and of the scan enable
+tree); the run table is `runs/runs.csv`, and sign-off's own figures of the
+last whole run are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -38,23 +48,23 @@ useful skew, delay cells and register tree); the run table is
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
 | Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20, and 20 of 20 with the macro read check; partition 30 of 30, control passes | whole sign-off runs; top `--only mutants` for the read check |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20 (with the macro read check); partition 30 of 30, control passes | top whole run N10, partition whole run |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
-| Top size | about 19,000 own instances | 29,248 at synthesis, 57,902 routed | run N3 |
+| Top size | about 19,000 own instances | 29,248 at synthesis, 53,038 routed | run N10 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
-| Top timing | no negative slack, every mode, SS and FF | whole sign-off on N3: func and mbist SS setup -45.2 ps, capture SS -46.2 ps, hold met (+4.7 ps); N8 see Open work | run N3, whole sign-off run |
-| Flat timing (own check) | as above | on N3, with the top's sign-off SPEF: func, capture and mbist SS setup -46.5 ps (402 ends in func), SS hold +18.6 ps, FF hold +8.6 ps (func, mbist) and +1.7 ps (shift, capture) | `make flat-timing`, run N3 |
-| SLVT share | at most 28% | partition 5.5%, top 18.5% | own check `stats-*`, run N3 |
-| Hold buffers | under 10% of cell area | partition 5.1%; top 10.7% (10,348 buffers, 850.9 um2, 152 um2 of them on `u_unwrap` inputs): open | own check `stats-*`, run N3 |
+| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes (96 of 96): setup at SS +11.4 ps (func, mbist), +5.4 ps (capture); hold at FF +4.3 ps (func, mbist), +2.4 ps (capture, shift) | whole run N10 |
+| Flat timing (own check) | as above | met in every mode and corner with the top's sign-off SPEF: setup at SS +11.4 ps (func, mbist), +5.4 ps (capture); hold at FF +3.2 ps (func, mbist), +0.3 ps (capture, shift) | `make flat-timing`, run N10 |
+| SLVT share | at most 28% | partition 5.5%, top 18.0% | own check `stats-*`, run N10 |
+| Hold buffers | under 10% of cell area | partition 5.1%; top 5.94% (6,159 buffers, 443.2 um2) | own check `stats-*`, run N10 |
 | Partition IR drop | at most 0.7% under both loads | 0.59% under MBIST (57.9 mW), 0.32% under the workload (19.7 mW), TT | `make ir-mbist-bank`, `make ir-bank` |
-| Top IR drop | at most 1.7% under both loads | on N3: workload 0.39% VDD, 0.42% VSS (whole run, 173.6 mW in all); MBIST 0.50% VDD, 0.56% VSS (470.8 mW); sign-off `ir` passes under both (with the partition's supply straps in pieces) | whole run, `make ir-mbist-top` |
+| Top IR drop | at most 1.7% under both loads | workload 0.42% VDD, 0.44% VSS (whole run N10); MBIST 0.50% VDD, 0.56% VSS (470.8 mW, run N3, not run again) | whole run N10, `make ir-mbist-top` on N3 |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on the routed partition and on run N3 (17,098 shifts, no mismatch) | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 5.13%: open; top 5.00% | own check `stats-*`, run N3 |
-| MBIST through the TAP | all 48 macros pass | pass on run N3's netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of the partition and run N3 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | partition: DRC and LVS pass; top N3: `drc`, `lvs` and `routing` pass in the whole run (DRC on 544 of 2,720 windows, as sign-off draws them) | whole sign-off runs |
+| Scan shift simulation | all 16 chains | pass on the routed partition and on run N10 (17,098 shifts, no mismatch) | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 5.13%: open (4.49% with the flow at 92e8a46, study run C); top 4.99% | own check `stats-*`, run N10 |
+| MBIST through the TAP | all 48 macros pass | pass on run N10's netlist | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of the partition and run N10 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | partition: DRC and LVS pass; top N10: `drc`, `lvs` and `routing` pass in the whole run (DRC on 544 of 2,720 windows, as sign-off draws them) | whole sign-off runs |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
@@ -70,47 +80,29 @@ report, a review or a failing test, and the record that gives it.
 
 ### Open work
 
-- Top setup, whole run on N3: -45.2 ps at SS in func and mbist, -46.2 ps in
-  capture, from `inj_valid` into the enable of the injection clock gate,
-  whose clock comes a whole gated tree (about 240 ps) ahead of its
-  registers, and from `u_bank4`'s outputs into the crossbar. The ECO now
-  moves each partition's and each clock gate's clock pin by the slack on
-  its two sides (`flow/lib/skew.tcl`); on run N4 that left -11.6 ps (func)
-  and -13.7 ps (capture) on sign-off's extraction, all of it into
-  `u_inject`, whose branch of the tree is bound by wire: 65 ps before the
-  budgets' reference register at SS and 105 ps after it at FF.
-- Top clocks, whole run on N3: port register skew 51.6 ps against 50 ps,
-  the injection domain's registers (the same branch).
-- Top electrical, whole run on N3: 8 to 10 slew misses at north-row
-  partition pins (worst 453.8 ps against 280.4 ps). The pins lie under the
-  eight M7 straps over the middle of the south partitions; the ECO now
-  moves their drivers beside the straps: 3 misses remain on N8, none of
-  them under the straps.
-- Top hold buffers: 10.7% on N3 and 13.8% on N4 against under 10%. Hold
-  repair may now use the kit's delay cells: 7.2% after the first ECO
-  round of runs N5 and N7, 9.7% at the end of N8.
-- A clock tree built without the partition pins (run N6) cut hold at the
-  clock stage from -294 to -64 ps at FF but left 967 M7 shorts over the
-  south row's west end in the first ECO round; it was reverted.
-- Run N8 (ECO rounds with skew groups, delay cells, the moved drivers and
-  a guarded crossing balance; flow at a54cde7) had no sign-off run. On
-  sign-off's extraction in a probe session: func SS setup -5.4 ps, capture
-  SS -60.5 ps (response outputs), FF hold -11.1 ps (AXI4-Lite key
-  registers into `u_inject`), 3 slew misses, hold buffers 9.7%. It is
-  better than N3 in func setup, slew and hold buffers and worse in capture
-  setup and hold, so N3 stays the layout of record.
-- Scan wire share of the partition, 5.13% against 5%: the enable tree
-  takes 7,370 um. The top meets it at 5.00% on N3.
-- The mutant that survived the whole run on N3 (the read pipe's
-  `memory_enable` of `u_bank7` stuck at 1, which no port shows) is now
-  caught by the macro model, which fails a read of a word not written
-  since power-up once reset has held the macro disabled for eight cycles.
-  An earlier form of the check armed within the few random-start edges
-  before reset reaches the banks, and failed the mutant harness's
-  random-start run there (record of the macro read check). Sign-off's
-  `mutants` on the top now catches 30 of 30 and 20 of 20, but no whole
-  sign-off run has used the new model yet.
+- A whole sign-off run of the top on run N11, the layout of record. The
+  whole run on N10 failed `placement` on the two partitions that the slew
+  step had left unfixed (see Status), and `clocks` (below).
+- Scan wire share of the partition of record, 5.13% against 5%. The flow
+  at 92e8a46 rebuilds the scan enable tree after the clock tree: 4.49% in
+  study run C, whose routed partition passed sign-off's `slack` and
+  `electrical`, the scan shift simulation and the equivalence proof of its
+  placed netlist. The partition then needs its whole run, and the top must
+  be closed again on its views. A first top on them (run N12, flow at
+  92e8a46) came out on sign-off's extraction, in a probe session, at -0.4
+  ps (func) and -2.1 ps (capture) of setup at SS on one injection input,
+  and -4.2 ps of hold at FF on `inj_data[62]`, with hold buffers at 3.9%
+  and no slew miss. Those last paths need an ECO step of their own.
+- Port register skew in capture mode, whole run on N10: 54.8 ps at TT and
+  54.7 ps at FF against 50 ps (`u_axi_regs.ar_addr_q[5]` at 615 ps against
+  a mean of 560 ps at TT); SS passes. In capture the AXI4-Lite domain runs
+  on clk through the test clock mux, and the ECO balances the delay
+  buffers ahead of the mux on SS timing alone; the faster corners were not
+  looked at.
 - `make signoff` from a clean checkout has not been run end to end.
+- The hold margin at FF is small on N10 and N11 (sign-off +2.4 ps in
+  capture and shift), so a later change to the partition's views or to
+  the top's tree must be judged on hold at FF first.
 
 ## Documents
 
