@@ -61,19 +61,21 @@ $(eval $(call top_late_stage,eco,flow/ktr_top/eco.tcl,eco2,$(TOP_DIR)/eco/eco.od
 $(eval $(call top_late_stage,reroute,flow/ktr_top/reroute.tcl,eco2,$(TOP_DIR)/eco2/eco.odb,$(TOP_DIR)/eco2/eco.drc.rpt))
 $(TOP_DIR)/eco2/reroute.odb: MARKERS = $(TOP_DIR)/eco2/eco.drc.rpt
 
-# Drivers of partition pins still over the slew limit on sign-off's
-# extraction are sized up, and their nets routed again.
-$(eval $(call top_late_stage,slew,flow/ktr_top/slew.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef))
+# The last violations on sign-off's extraction: cells on paths short of
+# setup go to a faster flavour, endpoints short of hold get a delay cell,
+# drivers of partition pins over the slew limit are sized up, and the nets
+# of new and sized cells are routed again.
+$(eval $(call top_late_stage,last,flow/ktr_top/last.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef))
 
 # Fill goes on the database of the last ECO step, or on the routed one
 # where no ECO ran.
-TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/slew.odb
+TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/last.odb
 
 $(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),))
 
 # The layout tool takes the thread count from THREADS.
 $(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \
-  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/eco2/reroute.odb $(TOP_DIR)/eco2/slew.odb \
+  $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/eco2/reroute.odb $(TOP_DIR)/eco2/last.odb \
   $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/final/ktr_top.def: $(TOP_DIR)/final/ktr_top.odb

@@ -260,7 +260,7 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set masters [cell_masters]
   rebalance_skew_groups
   eco_balance_mux_input B1 aclk_delay crossing_gap
-  eco_balance_mux_input A1 test_clock_delay test_clock_gap
+  eco_balance_mux_input A1 test_clock_delay test_clock_port_gap
 
   # Slew on sign-off's parasitics: long nets from the north row's pins
   # missed the 320 ps limit by up to 105 ps where placement's estimate had
@@ -276,11 +276,16 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   # They serve hold alone and are barred again before setup repair.
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
                                   */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  # The round's new cells and their nets are priced by estimate: on run
+  # N12 the second round ended at +3.3 ps of hold at FF and sign-off's
+  # extraction then read -4.2 ps, and run N10 read +2.4 ps. Hold is
+  # repaired with 10 ps of margin, and hold buffers come out only where
+  # that margin stays.
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin 10
   set_dont_use $delay_cells
   repair_timing -setup -setup_margin 15
-  remove_spare_hold_buffers 15 5
+  remove_spare_hold_buffers 15 10
   lock_unchanged $masters LOCKED
   detailed_placement
   lock_unchanged $masters PLACED

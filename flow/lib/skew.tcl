@@ -171,13 +171,161 @@ proc add_group_delay {name pin cell} {
   join_region [[ord::get_db_block] findInst [get_full_name $buffer]]
 }
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5 % of the period (50
+# ps) of their mean clock arrival, at every corner and in every mode. The
+# clock ports and the static test inputs aside, the core's port registers
+# are those behind the request, completion and injection inputs and ahead
+# of the request, response, completion and injection outputs; the
+# AXI4-Lite ones those of the axi_* ports. Partitions' pins don't count.
+proc port_register_clock_pins {inputs outputs} {
+  set clock_pin {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [get_property [get_property $cell liberty_cell] name]]} {
+      dict set clock_pin [get_full_name $cell] $pin
+    }
+  }
+  set cells {}
+  set in_ports [get_ports -quiet -filter "direction == input" $inputs]
+  set out_ports [get_ports -quiet -filter "direction == output" $outputs]
+  if {[llength $in_ports]} {
+    lappend cells {*}[get_fanout -from $in_ports -endpoints_only -only_cells]
+  }
+  if {[llength $out_ports]} {
+    lappend cells {*}[get_fanin -to $out_ports -startpoints_only -only_cells]
+  }
+  set pins {}
+  set seen {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name] || ![dict exists $clock_pin $name]} {
+      continue
+    }
+    dict set seen $name 1
+    lappend pins [dict get $clock_pin $name]
+  }
+  if {![llength $pins]} {
+    utl::error FLW 99 "no registers on the paths of ports $inputs / $outputs"
+  }
+  return $pins
+}
+
+# Both lists are found once a session: the ECO adds buffers, not registers.
+proc core_port_register_pins {} {
+  if {![info exists ::core_port_pins]} {
+    set ::core_port_pins [port_register_clock_pins {req* cpl* inj_*} {req* rsp* cpl* inj_*}]
+  }
+  return $::core_port_pins
+}
+
+proc axi_port_register_pins {} {
+  if {![info exists ::axi_port_pins]} {
+    set ::axi_port_pins [port_register_clock_pins {axi_*} {axi_*}]
+  }
+  return $::axi_port_pins
+}
+
+# The lowest and highest arrival among pins.
+proc arrival_range {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+      continue
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+# A clock gate's shift is bounded so that every core port register stays
+# within the bound of their mean at SS, the mean's own move included: the
+# gate's k of the N port registers move by the shift, and the mean by k/N
+# of it. On run N12 the request ports' 924 port registers stood at 798 to
+# 812 ps and the injection gate's 967 at 875 to 896 ps, each side 49 ps
+# from the mean of 847 ps against sign-off's 50 ps, after the ECO had
+# moved that gate 72 ps later for its capture setup. The bound leaves 10
+# ps of the limit for TT and FF, where run N10's spread of the same
+# registers was no wider than at SS, and for the new cells' estimated
+# wires. Returns the lowest and highest shift, equal where none fits.
+proc port_shift_window {own all {bound 40.0}} {
+  set total [llength $all]
+  set count [llength $own]
+  if {!$count || !$total} {
+    return {-1e9 1e9}
+  }
+  set own_names {}
+  foreach pin $own {
+    dict set own_names [get_full_name $pin] 1
+  }
+  set others {}
+  foreach pin $all {
+    if {![dict exists $own_names [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
+  set mean [mean_arrival $all ss]
+  set share [expr {double($count) / $total}]
+  set low -1e9
+  set high 1e9
+  if {[llength $others]} {
+    lassign [arrival_range $others] first last
+    set high [expr {min($high, ($first - $mean + $bound) / $share)}]
+    set low [expr {max($low, ($last - $mean - $bound) / $share)}]
+  }
+  if {$share < 1.0} {
+    lassign [arrival_range $own] first last
+    set high [expr {min($high, ($mean + $bound - $last) / (1.0 - $share))}]
+    set low [expr {max($low, ($mean - $bound - $first) / (1.0 - $share))}]
+  }
+  if {$low > $high} {
+    set middle [expr {($low + $high) / 2.0}]
+    return [list $middle $middle]
+  }
+  return [list $low $high]
+}
+
 # Each group's pin moves by its shift, within half a buffer, by adding or
-# removing delay buffers; a pin with none to remove stays.
+# removing delay buffers; a pin with none to remove stays. A clock gate
+# with port registers behind it moves only as far as their port skew
+# allows.
 proc rebalance_skew_groups {} {
+  set port_pins [core_port_register_pins]
+  set port_names {}
+  foreach pin $port_pins {
+    dict set port_names [get_full_name $pin] 1
+  }
+  utl::info FLW 100 [format "core port registers: %d, mean clock arrival %.1f ps, %.1f to %.1f ps" \
+    [llength $port_pins] [mean_arrival $port_pins ss] {*}[arrival_range $port_pins]]
   foreach group [skew_groups] {
     lassign $group name pin cells enable
     set slacks [group_slacks $cells $enable]
     set shift [skew_shift $slacks]
+    set window {-1e9 1e9}
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      set own {}
+      foreach cell $cells {
+        set clock "[get_full_name $cell]/CLK"
+        if {[dict exists $port_names $clock]} {
+          lappend own [get_pins [string map {[ \\[ ] \\]} $clock]]
+        }
+      }
+      set window [port_shift_window $own $port_pins]
+      lassign $window lowest highest
+      set bounded [expr {max($lowest, min($highest, $shift))}]
+      if {$bounded != $shift} {
+        utl::info FLW 101 [format "%s: shift %+.1f ps bounded to %+.1f ps by %d port registers" \
+          $name $shift $bounded [llength $own]]
+        set shift $bounded
+      }
+    }
+    lassign $window lowest highest
     set sta [sta_pin $pin]
     set before [get_property $sta arrival_max_rise]
     set target [expr {$before + $shift}]
@@ -195,9 +343,22 @@ proc rebalance_skew_groups {} {
       incr changed
       set arrival [get_property $sta arrival_max_rise]
     }
+    # A delay buffer is a coarse step (about 35 ps for a gate): one that
+    # overshoots the port-register window is taken back, or one added.
+    if {$arrival - $before > $highest + 1.0 && [llength [group_delays $name $pin]]} {
+      remove_mux_delay [lindex [group_delays $name $pin] 0]
+      incr changed -1
+      set arrival [get_property $sta arrival_max_rise]
+    } elseif {$arrival - $before < $lowest - 1.0} {
+      add_group_delay $name $pin $cell
+      incr changed
+      set arrival [get_property $sta arrival_max_rise]
+    }
     utl::info FLW 82 [format "%s: setup %.1f launching, %.1f capturing; hold %.1f/%.1f launching, %.1f/%.1f capturing (SS/FF); shift %+.1f ps, %+d delay buffers, clock pin from %.1f to %.1f ps" \
       $name {*}$slacks $shift $changed $before $arrival]
   }
+  utl::info FLW 100 [format "core port registers: mean clock arrival %.1f ps, %.1f to %.1f ps after the moves" \
+    [mean_arrival $port_pins ss] {*}[arrival_range $port_pins]]
 }
 
 # ----------------------------------------------------------------------------
@@ -241,4 +402,23 @@ proc eco_balance_mux_input {side prefix gap_proc} {
     incr changed $step
   }
   utl::info FLW 87 [format "%s: %+d delay buffers, gap %.1f ps" $prefix $changed $gap]
+}
+
+# In the scan modes the AXI4-Lite domain runs on clk through the test
+# clock mux, and its port registers join the core's in one port-skew
+# check. Balanced on the crossing registers, whose clk side sits later
+# than the core's port registers, run N10's AXI4-Lite address registers
+# came out 48 ps after the port-register mean at SS and 55 ps after it at
+# TT and FF (limit 50 ps). The scan modes' clock is therefore balanced on
+# the two groups of port registers.
+proc test_clock_port_gap {} {
+  set core_mean [mean_arrival [core_port_register_pins] ss]
+  set_case_analysis 1 [get_ports scan_mode]
+  set axi [axi_port_register_pins]
+  set axi_mean [mean_arrival $axi ss]
+  lassign [arrival_range $axi] low high
+  set_case_analysis 0 [get_ports scan_mode]
+  utl::info FLW 102 [format "scan modes: core port registers at %.1f ps, AXI4-Lite port registers at %.1f ps (%.1f to %.1f ps)" \
+    $core_mean $axi_mean $low $high]
+  return [expr {$core_mean - $axi_mean}]
 }
