@@ -43,6 +43,7 @@ $(TOP_DIR)/$(3)/$(1).odb: $(TOP_DIR)/$(3)/$(1).key
 	@mkdir -p $$(@D)
 	@echo "ktr_top $(1)"
 	@$(top_late_env) STAGE_DIR=$(TOP_DIR)/$(3) INPUT_DB=$(4) PARASITICS=$(basename $(4)).rcx.spef MARKERS=$$(MARKERS) \
+	  SLEW_PINS=$(basename $(4)).slew.txt \
 	  $$(call LAYOUT,$(2),$(TOP_DIR)/$(3)/$(1).log) > /dev/null \
 	  || { tail -25 $(TOP_DIR)/$(3)/$(1).log; exit 1; }
 	@grep -h '^\($(1)\|clock\|route\|eco\|finish\):' $(TOP_DIR)/$(3)/$(1).log || true
@@ -65,7 +66,7 @@ $(TOP_DIR)/eco2/reroute.odb: MARKERS = $(TOP_DIR)/eco2/eco.drc.rpt
 # setup go to a faster flavour, endpoints short of hold get a delay cell,
 # drivers of partition pins over the slew limit are sized up, and the nets
 # of new and sized cells are routed again.
-$(eval $(call top_late_stage,last,flow/ktr_top/last.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef))
+$(eval $(call top_late_stage,last,flow/ktr_top/last.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef $(TOP_DIR)/eco2/reroute.slew.txt))
 
 # Fill goes on the database of the last ECO step, or on the routed one
 # where no ECO ran.
@@ -99,6 +100,18 @@ $(TOP_DIR)/%.rcx.spef: $(TOP_DIR)/%.def flow/lib/extract.tcl $(TOP_BANK_VIEWS)/k
 	@PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' \
 	  DEF=$< SPEF=$@ $(EXTRACTOR) -threads $(TOP_THREADS) -no_splash -exit flow/lib/extract.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# Instance pins within 20 ps of their slew limit on the open timer, which
+# sign-off uses, from a routed DEF and its parasitics (slew_check.tcl).
+$(TOP_DIR)/%.slew.txt: $(TOP_DIR)/%.def $(TOP_DIR)/%.rcx.spef flow/lib/slew_check.tcl \
+    $(TOP_SDC) $(TOP_SDC_FILES) $(TOP_BANK_VIEWS)/ktr_bank.lef $(TOP_BANK_VIEWS)/ktr_bank_ss.lib
+	@echo "ktr_top slew check of $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' \
+	  CELL_LIBS='$(call cell_libs,SS)' MACRO_LIBS='$(TOP_BANK_VIEWS)/ktr_bank_ss.lib' SDC=$(TOP_SDC) \
+	  DEF=$< SPEF=$(TOP_DIR)/$*.rcx.spef SLEW_PINS=$@ \
+	  openroad -threads $(TOP_THREADS) -no_splash -exit flow/lib/slew_check.tcl \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+	@grep -h '^slew check:' $(basename $@).log
 
 cts-top: $(TOP_DIR)/cts/cts.odb
 route-top: $(TOP_DIR)/route/route.odb

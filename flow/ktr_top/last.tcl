@@ -7,11 +7,13 @@
 # read -2.1 ps of setup in capture at SS and -4.2 ps of hold at FF, on two
 # injection paths, and run N9 three partition pins over their slew limit.
 # This step reads that extraction and mends each remaining endpoint with
-# the smallest change that holds its place: a faster flavour of a cell on
-# a path short of setup (same footprint, so no cell moves), a delay cell
-# ahead of an endpoint short of hold where setup allows, and a larger
-# driver for a partition pin over its slew limit. Only the new and sized
-# cells are legalized, and only their nets are routed again.
+# the smallest change that holds its place: a larger driver for a
+# partition pin over its slew limit, a repeater ahead of a pin that the
+# open timer finds within 20 ps of its slew limit, a faster flavour of a
+# cell on a path short of setup (same footprint, so no cell moves), and a
+# delay cell ahead of an endpoint short of hold where setup allows. Only
+# the new and sized cells are legalized, and only their nets are routed
+# again.
 
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
@@ -105,6 +107,58 @@ dict for {name figures} [slew_violators] {
   utl::info FLW 96 [format "%s: %.1f ps against %.1f ps, driver %s from %s to %s, now %.1f ps" \
     $name $slew $limit [$inst getName] $master [[$inst getMaster] getName] $now]
 }
+
+# ----------------------------------------------------------------------------
+# Repeaters ahead of pins near their limit on sign-off's timer
+# ----------------------------------------------------------------------------
+
+# The open timer's list of pins within 20 ps of their slew limit
+# (flow/lib/slew_check.tcl), whose wire slew on a resistive net this tool
+# reads far lower: run N13's load_slew24224/A, at the end of 123 um of M2
+# and M3 from a BUFx2, read 223 ps here and 350.5 ps at sign-off against
+# 320 ps. A repeater halfway along the wire, driving that pin alone, cuts
+# the wire in two. Partition pins are left to the driver sizing above.
+set repeated 0
+if {[info exists ::env(SLEW_PINS)] && [file exists $::env(SLEW_PINS)]} {
+  set channel [open $::env(SLEW_PINS)]
+  set listed [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line $listed {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name slew limit
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      utl::error FLW 110 "slew list names $name, which is no pin of the layout"
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin name]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 111 "$name: $slew ps against $limit ps, its net has no driving cell"
+      continue
+    }
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$iterm getAvgXY] ok x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    start_global
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name last_slew -net_name last_slew]
+    set buffer_name [get_full_name $buffer]
+    join_region [$block findInst $buffer_name]
+    dict set changed $buffer_name 1
+    incr repeated
+    utl::info FLW 112 [format "%s: %s ps on the open timer, over its check at %s ps, repeater %s at %.1f, %.1f um" \
+      $name $slew $limit $buffer_name [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  }
+}
+utl::info FLW 113 "$repeated repeaters ahead of pins near their slew limit"
 
 # ----------------------------------------------------------------------------
 # Setup: faster flavours on the paths still short
@@ -375,6 +429,6 @@ if {$left} {
 check_supplies 0
 save_stage last
 write_def [stage_file last def]
-puts "last: [dict size $resized] drivers sized, $swapped cells swapped, $delayed delay cells added;\
+puts "last: [dict size $resized] drivers sized, $repeated repeaters, $swapped cells swapped, $delayed delay cells added;\
   on the old parasitics $before before and [slack_figures] after,\
   [llength [dict keys [slew_violators]]] slew violations left"
