@@ -91,3 +91,13 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-27,ktr_top,48,ECO round 2 and reroute (run N12),-0.0000,0.0000,0.0033,0,0,7201,50414,2026-12-27-top-clock-gates-hold-recovery
 2026-12-27,ktr_top,48,final on sign-off's extraction (run N12),-0.0021,-0.0023,-0.0042,,,7201,50414,2026-12-27-top-clock-gates-hold-recovery
 2026-12-27,ktr_top,48,whole sign-off run (run N10),0.0000,,0.0024,,0,7464,53038,2026-12-27-top-clock-gates-hold-recovery
+2026-12-27,ktr_bank,48,whole sign-off run (partition C),0.0756,,0.0103,,0,3493,19241,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,ECO round 1 (run N13),-0.0442,-7.079,-0.0085,0,,7175,49931,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,ECO round 2 and reroute (run N13),-0.0000,0.0000,0.0100,0,0,7206,50452,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,final on sign-off's extraction (run N13),0.0103,0.0000,0.0102,,,7206,50452,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_bank,48,routed (study: M5 straps at 2.7 um),0.0421,0.000,0.0089,0,,3504,19472,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,detailed placement (study N14: south row east to west),0.0316,0.000,0.0245,,,6239,44474,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,ECO round 2 (study N14: south row east to west),-0.0216,-0.722,-0.1156,,,7468,53387,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,last step on N13 (run N13b),0.0103,0.0000,0.0102,,0,7206,50453,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,whole sign-off run (run N13),0.0108,,0.0124,,0,7206,50452,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_top,48,sign-off electrical and slack (run N13b),0.0108,,0.0124,,,7206,50453,2026-12-27-top-port-skew-last-step

@@ -25,16 +25,16 @@ ktr_top,bench_mbist_start_ns,16796.6
 ktr_top,bench_workload_cycles,6000
 ktr_top,bench_workload_end_ns,20348.1
 ktr_top,bench_workload_start_ns,14348.1
-ktr_top,cell_area_um2,7463.6
+ktr_top,cell_area_um2,7205.77
 ktr_top,core_area_um2,267809
 ktr_top,die_area_um2,270321
 ktr_top,excepted_endpoints,7976
 ktr_top,exceptions,30
-ktr_top,hold_slack_ns,0.002377
+ktr_top,hold_slack_ns,0.01238
 ktr_top,max_delays_ns,1
 ktr_top,period_ns,1
-ktr_top,power_mw,173.206
+ktr_top,power_mw,171.83
 ktr_top,setup_slack_ns,0
-ktr_top,synth_cells,29240
+ktr_top,synth_cells,29425
 ktr_top,timed_endpoints,65912
-ktr_top,wire_length_um,1.89969e+06
+ktr_top,wire_length_um,1.82593e+06

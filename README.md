@@ -10,37 +10,40 @@ its in-flight commands have drained. The block is built in ASAP7 for
 48 slots and six 256x128 SRAMs each) under one top (`ktr_top`), with
 AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
-![Routed top level, run N10](doc/images/ktr_top_routed.png)
+![Routed top level, run N13](doc/images/ktr_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. The partition (`ktr_bank`) passed its
-whole sign-off run (`SIGNOFF PASS ktr_bank: 27 passed`, on 858abfb as on
-aae1176) with the layout of record, whose scan wires are 5.13% against 5%
-(own check). The partition flow at 92e8a46 builds the scan enable tree
-again after the clock tree and meets that target (4.49%, study run C in
-the record of the scan enable tree); no whole run has used it yet. `make`
-at this commit therefore builds that partition, and the top on its views
-(run N12), not the layouts of record, which come from the flow at 084acdb.
+The design is **not signed off**. Its figures come from the flow at
+f9d997c and the runs recorded in `runs/` (this pass: the record of the
+partition of record C, the port register bounds and the last ECO step);
+the run table is `runs/runs.csv`, and sign-off's own figures of the last
+whole top run are in `runs/signoff.csv`.
 
-The top (`ktr_top`) had its second whole sign-off run, on run N10 (flow at
-5e8adad, partition of record): `SIGNOFF FAIL ktr_top (not signed off): 27 passed;
-failed: placement, clocks`. Setup, hold and slew now pass in every mode
-and corner, as do DRC, LVS, routing, IR, the grid, crossings, equivalence,
-the bench, coverage, gate-level simulation and mutants.
-`clocks` failed on port register skew in capture mode at TT and FF (54.8
-ps against 50 ps, 4 of 1,997 port registers, the AXI4-Lite address
-registers), which stands as a pending row. `placement` failed because
-N10's last ECO step had left two partitions unfixed (padding check on `u_bank5` and `u_bank6`). Run N11 (flow at
-084acdb) is the same layout with every fixed cell kept fixed: its DEF
-differs from N10's only in those statuses, its netlist is the same and its
-GDS differs only in time stamps. `signoff run --only placement` passes on
-N11 (4 of 4), so N11 is the layout of record, and a whole run on it is the
-next step. RTL is frozen (section below). The figures come from the runs
-recorded in `runs/` (this pass: the records of the top's clock gates and
-hold buffer recovery, of the macro read check and of the scan enable
-tree); the run table is `runs/runs.csv`, and sign-off's own figures of the
-last whole run are in `runs/signoff.csv`.
+The partition of record is study run C of the scan enable tree (flow at
+92e8a46, which the flow at f9d997c builds unchanged). Its whole run passed:
+`SIGNOFF PASS ktr_bank: 28 passed`. Its scan wires are 4.49%. Under the
+MBIST load its IR drop is 0.78% against 0.7%, a miss (own target run
+`make ir-mbist-bank`, pending row); M5 straps at half the pitch read 0.35%
+in a study build, not yet in the flow.
+
+The top's third whole run, on run N13 (flow at 5893075):
+`SIGNOFF FAIL ktr_top (not signed off): 27 passed; failed: clocks,
+electrical`. Setup (+10.8 ps at SS in func, capture and mbist), hold
+(+12.4 ps at FF in every mode), port register skew (at most 40.9 ps
+against 50 ps, every mode and corner), DRC, LVS, routing, IR, the grid,
+crossings, equivalence, the bench, coverage, gate-level simulation and
+mutants pass. `clocks` failed only on the pending row that N10's skew
+miss had left, which nothing failed under any more; the row is gone.
+`electrical` failed on one pin at SS: `load_slew24224/A` at 350.5 ps
+against 320 ps, at the end of 123 um of wire that the layout tool priced
+at 223 ps. The last ECO step now lists such pins with the open timer and
+puts a repeater ahead of them: run N13b (flow at f9d997c) is N13 with that
+one repeater, and `signoff run --only electrical,slack` passes on it (25
+of 25, 96 of 96). N13b is the layout of record, and a whole run on it is
+the next step. Two own targets miss on it: the top's scan wires (5.38%
+against 5%) and the partition's MBIST IR drop above. RTL is frozen
+(section below).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -48,23 +51,23 @@ last whole run are in `runs/signoff.csv`.
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
 | Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20 (with the macro read check); partition 30 of 30, control passes | top whole run N10, partition whole run |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 20 of 20 | whole runs N13 and C |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
-| Partition size | about 22,000 instances | 14,723 at synthesis, 19,439 routed | partition scan-wire record |
-| Top size | about 19,000 own instances | 29,248 at synthesis, 53,038 routed | run N10 |
-| Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +71 ps, hold +7 ps | partition whole run |
-| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes (96 of 96): setup at SS +11.4 ps (func, mbist), +5.4 ps (capture); hold at FF +4.3 ps (func, mbist), +2.4 ps (capture, shift) | whole run N10 |
-| Flat timing (own check) | as above | met in every mode and corner with the top's sign-off SPEF: setup at SS +11.4 ps (func, mbist), +5.4 ps (capture); hold at FF +3.2 ps (func, mbist), +0.3 ps (capture, shift) | `make flat-timing`, run N10 |
-| SLVT share | at most 28% | partition 5.5%, top 18.0% | own check `stats-*`, run N10 |
-| Hold buffers | under 10% of cell area | partition 5.1%; top 5.94% (6,159 buffers, 443.2 um2) | own check `stats-*`, run N10 |
-| Partition IR drop | at most 0.7% under both loads | 0.59% under MBIST (57.9 mW), 0.32% under the workload (19.7 mW), TT | `make ir-mbist-bank`, `make ir-bank` |
-| Top IR drop | at most 1.7% under both loads | workload 0.42% VDD, 0.44% VSS (whole run N10); MBIST 0.50% VDD, 0.56% VSS (470.8 mW, run N3, not run again) | whole run N10, `make ir-mbist-top` on N3 |
+| Partition size | about 22,000 instances | 14,723 at synthesis, 19,241 placed | partition whole run (C) |
+| Top size | about 19,000 own instances | 29,425 at synthesis, 50,452 placed (N13) | whole run N13 |
+| Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +75.6 ps, hold +10.3 ps | partition whole run (C) |
+| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes (96 of 96): setup at SS +10.8 ps (func, capture, mbist); hold at FF +12.4 ps (every mode); `electrical` one pin over its slew limit on N13, none on N13b | whole run N13; `--only electrical,slack` on N13b |
+| Flat timing (own check) | as above | met in every mode and corner with the top's sign-off SPEF: setup at SS +4.3 ps (a path inside a partition); hold at FF +10.6 ps (func, mbist), +10.2 ps (capture, shift) | `make flat-timing`, run N13 |
+| SLVT share | at most 28% | partition 3.7%, top 16.9% | own check `stats-*`, partition C, run N13 |
+| Hold buffers | under 10% of cell area | partition 4.67%; top 3.99% (4,096 buffers, 287.7 um2) | own check `stats-*`, partition C, run N13 |
+| Partition IR drop | at most 0.7% under both loads | MBIST 0.78% (57.7 mW): open; workload 0.40% (19.5 mW), TT | `make ir-mbist-bank`, `make ir-bank`, partition C |
+| Top IR drop | at most 1.7% under both loads | workload 0.46% VDD, 0.41% VSS (171.8 mW); MBIST 0.59% VDD, 0.52% VSS (469.1 mW) | whole run N13, `make ir-mbist-top` on N13 |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on the routed partition and on run N10 (17,098 shifts, no mismatch) | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 5.13%: open (4.49% with the flow at 92e8a46, study run C); top 4.99% | own check `stats-*`, run N10 |
-| MBIST through the TAP | all 48 macros pass | pass on run N10's netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of the partition and run N10 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | partition: DRC and LVS pass; top N10: `drc`, `lvs` and `routing` pass in the whole run (DRC on 544 of 2,720 windows, as sign-off draws them) | whole sign-off runs |
+| Scan shift simulation | all 16 chains | pass on partition C (1,864 shifts) and on run N13 (17,098 shifts), no mismatch | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 4.49%; top 5.38%: open | own check `stats-*`, partition C, run N13 |
+| MBIST through the TAP | all 48 macros pass | pass on run N13's netlist | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of partition C and run N13 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | partition C: DRC and LVS pass; top N13: `drc`, `lvs` and `routing` pass in the whole run | whole sign-off runs |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
@@ -80,29 +83,27 @@ report, a review or a failing test, and the record that gives it.
 
 ### Open work
 
-- A whole sign-off run of the top on run N11, the layout of record. The
-  whole run on N10 failed `placement` on the two partitions that the slew
-  step had left unfixed (see Status), and `clocks` (below).
-- Scan wire share of the partition of record, 5.13% against 5%. The flow
-  at 92e8a46 rebuilds the scan enable tree after the clock tree: 4.49% in
-  study run C, whose routed partition passed sign-off's `slack` and
-  `electrical`, the scan shift simulation and the equivalence proof of its
-  placed netlist. The partition then needs its whole run, and the top must
-  be closed again on its views. A first top on them (run N12, flow at
-  92e8a46) came out on sign-off's extraction, in a probe session, at -0.4
-  ps (func) and -2.1 ps (capture) of setup at SS on one injection input,
-  and -4.2 ps of hold at FF on `inj_data[62]`, with hold buffers at 3.9%
-  and no slew miss. Those last paths need an ECO step of their own.
-- Port register skew in capture mode, whole run on N10: 54.8 ps at TT and
-  54.7 ps at FF against 50 ps (`u_axi_regs.ar_addr_q[5]` at 615 ps against
-  a mean of 560 ps at TT); SS passes. In capture the AXI4-Lite domain runs
-  on clk through the test clock mux, and the ECO balances the delay
-  buffers ahead of the mux on SS timing alone; the faster corners were not
-  looked at.
+- A whole sign-off run of the top on run N13b, the layout of record. N13b
+  is N13 with one repeater; on N13 the whole run passed every check but
+  `electrical` (that pin) and `clocks` (the stale pending row).
+- Top scan wires, 5.38% against 5% on N13 (own check `stats-top`, pending
+  row). Most of the chain links cross the partitions in their RTL order:
+  each chain climbs from the east end of the south row to the west end of
+  the north row (about 750 um). Placing the south row east to west read
+  4.38% at placement (study N14), but its clock tree left a 226 um trunk
+  net without a repeater (412.6 ps of slew) and the two ECO rounds ended at
+  -21.6 ps of setup and -115.6 ps of hold, so the floorplan change is not
+  in the flow. Long trunk nets need repeaters before it can be.
+- Partition IR drop under MBIST, 0.78% against 0.7% (pending row). M5
+  straps at a 2.7 um pitch read 0.35% in a study build whose flow figures
+  held (setup +42.1 ps, hold +8.9 ps, scan wires 4.59%); that partition
+  then needs its whole run, and the top a new closure on its views.
+- The flow's timer reads wire slew on resistive nets far below the open
+  timer that sign-off uses (223 ps against 350.5 ps on one net). The last
+  ECO step checks slew with the open timer; setup and hold still come from
+  the layout tool, and agreed with sign-off on N13 (setup +10.3 ps in the
+  flow's probe against +10.8 ps, hold +10.2 ps against +12.4 ps).
 - `make signoff` from a clean checkout has not been run end to end.
-- The hold margin at FF is small on N10 and N11 (sign-off +2.4 ps in
-  capture and shift), so a later change to the partition's views or to
-  the top's tree must be judged on hold at FF first.
 
 ## Documents
 
