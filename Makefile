@@ -339,14 +339,35 @@ ci:
 # ============================================================================
 
 # Both levels from the RTL to GDS with the sign-off command, then the own
-# checks; every failure here is open work
+# checks, in three steps on the machine's 15 cores:
+#   1. the partition's whole run beside the top's layout, which needs only
+#      the partition's views;
+#   2. the top's whole run, whose levels check reads the partition's
+#      report, beside the own checks that need no top parasitics;
+#   3. flat timing on the top run's parasitics, and the scan views.
+# Every step runs whatever fails before it, and the target fails if any
+# step does: every failure here is open work.
 signoff:
-	$(MAKE) --no-print-directory signoff-bank
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory scan-views
-	$(MAKE) --no-print-directory -k checks
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-bank finish-top gds-top \
+	  SIGNOFF_JOBS=6 THREADS=8 TOP_THREADS=8 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks \
+	  TOP_THREADS=12 CHECK_THREADS=2 IR_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing scan-views FLAT_THREADS=8 || status=1; \
+	exit $$status
 
-.PHONY: signoff
+# The own checks of step 2: scan shift, scan statistics, reset and MBIST
+# on the routed netlists, then IR drop under the MBIST load, the top's run
+# after the partition's, whose report it reads.
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top stats-bank stats-top \
+	  reset-check reset-check-routed mbist-gate || status=1; \
+	$(MAKE) --no-print-directory ir-mbist-bank || status=1; \
+	$(MAKE) --no-print-directory ir-mbist-top || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-checks
 
 # Power and IR drop figures of a run, from its report
 power_figures = test -f $(1)/report.json && python3 -c 'import json, sys; \

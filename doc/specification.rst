@@ -489,9 +489,13 @@ about 0.10 um apart, about one on every second M5 track (0.048 um pitch).
 --------
 
 The eight partitions stand in two rows of four, all R0 with their port edge
-to the south. ``u_bank0`` to ``u_bank3`` form the south row and abut the band
-of top logic along the south edge. ``u_bank4`` to ``u_bank7`` form the north
-row, one 10 um channel above. The band holds the crossbar near the middle,
+to the south. ``u_bank0`` to ``u_bank3`` form the south row, from east to
+west, and abut the band of top logic along the south edge. ``u_bank4`` to
+``u_bank7`` form the north row, from west to east, one 10 um channel above.
+The block scan chains pass the partitions in that order, and each
+partition's scan pins lie at the west end of its port edge, so a chain
+steps from ``u_bank3`` straight up to ``u_bank4`` instead of across the
+die. The band holds the crossbar near the middle,
 the injection, unwrap, key-expansion and AXI4-Lite logic west of it, and the
 TAP and BIST controller between them. North-row signals drop to the band on
 M7 over the south row, because the partitions route M1 to M6 only.
@@ -551,7 +555,9 @@ The band is therefore set to 100 um in the floorplan script. The top's
 The top grid is a mesh on M8 and M9 fed from bumps on a 50 um pitch, VDD and
 VSS in a checkerboard, with M7 straps landing on the partitions' M6 grid
 pins. The partition grid uses M1 rails and straps on M2, M5 and M6, and the
-M5 straps over the macros reach the macros' M4 supply pins.
+M5 straps over the macros reach the macros' M4 supply pins. The M5 straps
+stand every 2.7 um, half the M6 pitch: at 5.4 um the partition's drop under
+the MBIST load peaked at 0.78% under two macros' edge.
 
 The static IR drop must stay within 3% per rail at 1.25 times the heavier
 load. Static drop scales with the load, so at the load itself the limit is

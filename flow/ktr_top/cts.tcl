@@ -60,6 +60,32 @@ detailed_placement
 # Long clock wires
 # ----------------------------------------------------------------------------
 
+# With the south row placed east to west, the tree builder left wires of
+# up to 240 um in the band with a buffer at one end only (study N14: one
+# of them 413 ps of slew once extracted, against 320 ps), and a bound on
+# the distance between tree cells was not kept (cells up to 224 um apart).
+# Repeaters go on every clock wire over 100 um, before the trees are
+# balanced. The repair picks BUFx3 and BUFx6f, which took up to 100 ps a
+# stage on the trunk and put one partition's clock pin 154 ps behind the
+# others, past what delay buffers can balance, so each repeater becomes a
+# BUFx12f, the tree's own buffer.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_clock_nets -max_wire_length 100
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst swapMaster $repeater
+    incr repeaters
+  }
+}
+utl::info FLW 114 "$repeaters repeaters on long clock wires, each a BUFx12f"
+detailed_placement
+
 # No rows stand over the partitions, so the branch up to the chain-end
 # flops above the north row runs over 200 um without a repeater. Nets that
 # long get five times the width on M4 to M7, where the kit's width table
@@ -108,6 +134,7 @@ estimate_parasitics -placement
 # match. In the scan modes clk reaches the mux from its own tree, and is
 # delayed ahead of the mux's other input to match there.
 balance_aclk {estimate_parasitics -placement}
+feed_test_mux {estimate_parasitics -placement}
 balance_test_clock {estimate_parasitics -placement}
 detailed_placement
 

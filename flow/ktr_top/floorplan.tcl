@@ -85,11 +85,18 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # u_bank0 to u_bank3 abut the band, u_bank4 to u_bank7 stand one channel
-# above them, all R0 with their ports to the south.
+# above them, all R0 with their ports to the south. The block chains run
+# from the scan ports through u_bank0 to u_bank7 in turn, and each
+# partition's scan pins lie at the west end of its south edge. The south
+# row therefore runs east to west, u_bank0 at the east end, and the north
+# row west to east: a chain then steps from u_bank3 straight up to u_bank4
+# (113 um) rather than across the die (750 um on run N13), about 800 um
+# less for each of the 16 chains.
 set band_top [expr {$y0 + $band_height}]
 set row_y    [list $band_top [expr {$band_top + $partition_height + $channel}]]
 for {set i 0} {$i < $count} {incr i} {
-  set x [expr {$x_start + ($i % $per_row) * $step}]
+  set column [expr {$i < $per_row ? $per_row - 1 - $i : $i % $per_row}]
+  set x [expr {$x_start + $column * $step}]
   set y [lindex $row_y [expr {$i / $per_row}]]
   place_macro -macro_name [[lindex $partitions $i] getName] -location [list $x $y] \
     -orientation R0 -exact

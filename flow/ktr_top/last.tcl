@@ -119,6 +119,22 @@ dict for {name figures} [slew_violators] {
 # 320 ps. A repeater halfway along the wire, driving that pin alone, cuts
 # the wire in two. Partition pins are left to the driver sizing above.
 set repeated 0
+set widened 0
+
+# Distance in um from a point to the nearest standard-cell row.
+proc row_distance {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best 1e9
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {max(0.0, max([$box xMin] / double($dbu) - $x, $x - [$box xMax] / double($dbu)))}]
+    set dy [expr {max(0.0, max([$box yMin] / double($dbu) - $y, $y - [$box yMax] / double($dbu)))}]
+    set best [expr {min($best, hypot($dx, $dy))}]
+  }
+  return $best
+}
+
 if {[info exists ::env(SLEW_PINS)] && [file exists $::env(SLEW_PINS)]} {
   set channel [open $::env(SLEW_PINS)]
   set listed [split [string trim [read $channel]] \n]
@@ -146,19 +162,43 @@ if {[info exists ::env(SLEW_PINS)] && [file exists $::env(SLEW_PINS)]} {
     lassign [$driver getAvgXY] ok x0 y0
     lassign [$iterm getAvgXY] ok x1 y1
     set dbu [$block getDbUnitsPerMicron]
+    set middle [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
     start_global
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin \
-      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    if {[row_distance {*}$middle] <= 10.0} {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin \
+        -location $middle -buffer_name last_slew -net_name last_slew]
+      set buffer_name [get_full_name $buffer]
+      join_region [$block findInst $buffer_name]
+      dict set changed $buffer_name 1
+      incr repeated
+      utl::info FLW 112 [format "%s: %s ps on the open timer, over its check at %s ps, repeater %s at %.1f, %.1f um" \
+        $name $slew $limit $buffer_name {*}$middle]
+      continue
+    }
+
+    # No row stands halfway, since the wire crosses the partitions: on run
+    # N15 a repeater meant for the middle of 217 um of M7 was legalized
+    # beside the driver, and the pin still read 399 ps, 304 ps even behind
+    # a BUFx24, since M7's own resistance sets that slew. The pin then gets
+    # a BUFx12f beside the driver, and the wire from it the width of the
+    # clock trunks.
+    if {[$block findNonDefaultRule long_wire] eq "NULL"} {
+      create_ndr -name long_wire -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {M4:M7 *2}
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] \
       -buffer_name last_slew -net_name last_slew]
     set buffer_name [get_full_name $buffer]
     join_region [$block findInst $buffer_name]
+    set wide [[[$block findInst $buffer_name] findITerm Y] getNet]
+    assign_ndr -ndr long_wire -net [$wide getName]
     dict set changed $buffer_name 1
-    incr repeated
-    utl::info FLW 112 [format "%s: %s ps on the open timer, over its check at %s ps, repeater %s at %.1f, %.1f um" \
-      $name $slew $limit $buffer_name [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    incr widened
+    utl::info FLW 117 [format "%s: %s ps on the open timer, over its check at %s ps, no row halfway: %s beside the driver, net %s widened" \
+      $name $slew $limit $buffer_name [$wide getName]]
   }
 }
-utl::info FLW 113 "$repeated repeaters ahead of pins near their slew limit"
+utl::info FLW 113 "$repeated repeaters ahead of pins near their slew limit, $widened widened wires from a BUFx12f"
 
 # ----------------------------------------------------------------------------
 # Setup: faster flavours on the paths still short
@@ -429,6 +469,6 @@ if {$left} {
 check_supplies 0
 save_stage last
 write_def [stage_file last def]
-puts "last: [dict size $resized] drivers sized, $repeated repeaters, $swapped cells swapped, $delayed delay cells added;\
+puts "last: [dict size $resized] drivers sized, $repeated repeaters, $widened widened wires, $swapped cells swapped, $delayed delay cells added;\
   on the old parasitics $before before and [slack_figures] after,\
   [llength [dict keys [slew_violators]]] slew violations left"

@@ -28,9 +28,11 @@ set_voltage_domain -name Core -power VDD -ground VSS
 set partitions [block_macros]
 set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
 set x0      [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
-set first   [[lindex $partitions 0] getBBox]
+set columns [lsort -unique -integer [lmap partition $partitions {[$partition getBBox] xMin}]]
+set first   [[lindex [lsort -integer -index 1 [lmap partition $partitions {
+  list $partition [[$partition getBBox] xMin]}]] 0 0] getBBox]
 set centre  [expr {([$first xMin] + [$first xMax]) / 2.0 / $dbu}]
-set step    [expr {([[[lindex $partitions 1] getBBox] xMin] - [$first xMin]) / double($dbu)}]
+set step    [expr {([lindex $columns 1] - [lindex $columns 0]) / double($dbu)}]
 set pitch   [expr {$step / 18}]
 set regular [expr {fmod($centre - $x0 - ($pitch + 1.088) / 2, $pitch)}]
 

@@ -286,6 +286,58 @@ proc balance_test_clock {estimate} {
   return $gap
 }
 
+# Delay buffers ahead of A1 can only make the domain later. Where the tree
+# builder delivers A1 as late as a register, the domain lags clk by its
+# own tree in the scan modes (134 ps on run N15), so A1 then moves to the
+# root buffer's net, through BUFx12f repeaters at most 90 um apart along
+# the way, up from the root and then along the band; balance_test_clock
+# delays it from there.
+proc feed_test_mux {estimate} {
+  set gap [test_clock_gap]
+  if {$gap > -16.0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set root {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set root $iterm
+    }
+  }
+  if {$root eq ""} {
+    utl::error FLW 116 "the clk port drives no root buffer"
+  }
+  set root_net [[[$root getInst] findITerm Y] getNet]
+  set pin [aclk_mux_pin A1]
+  $pin disconnect
+  $pin connect $root_net
+  lassign [[$root getInst] getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
+  set rise [expr {double($y1 - $y0) / $dbu}]
+  set run  [expr {double($x1 - $x0) / $dbu}]
+  set length [expr {abs($rise) + abs($run)}]
+  set added 0
+  for {set along 90.0} {$along < $length - 20.0} {set along [expr {$along + 90.0}]} {
+    if {$along <= abs($rise)} {
+      set x [expr {$x0 / double($dbu)}]
+      set y [expr {$y0 / double($dbu) + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set beyond [expr {$along - abs($rise)}]
+      set x [expr {$x0 / double($dbu) + ($run < 0 ? -$beyond : $beyond)}]
+      set y [expr {$y1 / double($dbu)}]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [sta_pin $pin] \
+      -location [list $x $y] -buffer_name test_clock_feed -net_name test_clock_feed]
+    join_region [$block findInst [get_full_name $buffer]]
+    incr added
+  }
+  {*}$estimate
+  utl::info FLW 115 [format "mux clk input fed from the root through %d repeaters, %.0f um: the AXI4-Lite domain lagged clk by %.1f ps in the scan modes, and clk now leads it by %.1f ps" \
+    $added $length [expr {-$gap}] [test_clock_gap]]
+  return $added
+}
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
