@@ -101,3 +101,13 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-27,ktr_top,48,last step on N13 (run N13b),0.0103,0.0000,0.0102,,0,7206,50453,2026-12-27-top-port-skew-last-step
 2026-12-27,ktr_top,48,whole sign-off run (run N13),0.0108,,0.0124,,0,7206,50452,2026-12-27-top-port-skew-last-step
 2026-12-27,ktr_top,48,sign-off electrical and slack (run N13b),0.0108,,0.0124,,,7206,50453,2026-12-27-top-port-skew-last-step
+2026-12-27,ktr_bank,48,routed (partition D: M5 straps at 2.7 um),0.0421,0.000,0.0089,0,,3504,19472,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,detailed placement (run N15: south row east to west),0.0316,0.000,0.0245,,,6239,44474,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,clock tree (run N15),-0.1682,-111.364,-0.1549,,,6672,45320,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,routed and extracted (run N15),-0.0946,-2.665,-0.1007,,,6672,45320,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,ECO round 1 (run N15),-0.0053,-0.008,0.0008,,,7085,51043,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,ECO round 2 (run N15),-0.0024,-0.004,0.0018,,0,7105,51342,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,last step on the flow's extraction (run N15),0.0027,0.000,0.0025,,0,7106,51347,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_bank,48,whole sign-off run (partition D),0.0571,,0.0043,,0,3504,19472,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,whole sign-off run (run N13b),0.0108,,0.0124,,0,7206,50453,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,"sign-off electrical, slack and clocks (run N15)",0.0026,,0.0026,,,7106,51347,2026-12-27-top-row-order-partition-straps

@@ -25,7 +25,7 @@ ktr_top,bench_mbist_start_ns,16796.6
 ktr_top,bench_workload_cycles,6000
 ktr_top,bench_workload_end_ns,20348.1
 ktr_top,bench_workload_start_ns,14348.1
-ktr_top,cell_area_um2,7205.77
+ktr_top,cell_area_um2,7205.87
 ktr_top,core_area_um2,267809
 ktr_top,die_area_um2,270321
 ktr_top,excepted_endpoints,7976
@@ -37,4 +37,4 @@ ktr_top,power_mw,171.83
 ktr_top,setup_slack_ns,0
 ktr_top,synth_cells,29425
 ktr_top,timed_endpoints,65912
-ktr_top,wire_length_um,1.82593e+06
+ktr_top,wire_length_um,1.82588e+06

@@ -10,64 +10,62 @@ its in-flight commands have drained. The block is built in ASAP7 for
 48 slots and six 256x128 SRAMs each) under one top (`ktr_top`), with
 AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
-![Routed top level, run N13](doc/images/ktr_top_routed.png)
+![Routed top level, run N15](doc/images/ktr_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Its figures come from the flow at
-f9d997c and the runs recorded in `runs/` (this pass: the record of the
-partition of record C, the port register bounds and the last ECO step);
-the run table is `runs/runs.csv`, and sign-off's own figures of the last
-whole top run are in `runs/signoff.csv`.
+**Signed off by the sign-off command: run N13b on partition C** (flow at
+f9d997c). Both levels passed their whole runs: `SIGNOFF PASS ktr_bank: 28
+passed` (partition C) and `SIGNOFF PASS ktr_top: 29 passed` (N13b), with
+setup at SS +10.8 ps and hold at FF +12.4 ps at the top. Two own checks
+miss on that pair: the top's scan wires (5.38% against 5%) and the
+partition's IR drop under the MBIST load (0.78% against 0.7%).
 
-The partition of record is study run C of the scan enable tree (flow at
-92e8a46, which the flow at f9d997c builds unchanged). Its whole run passed:
-`SIGNOFF PASS ktr_bank: 28 passed`. Its scan wires are 4.49%. Under the
-MBIST load its IR drop is 0.78% against 0.7%, a miss (own target run
-`make ir-mbist-bank`, pending row); M5 straps at half the pitch read 0.35%
-in a study build, not yet in the flow.
+**The flow at 0a764e0 and after builds partition D and top run N15**,
+which close both own-check misses but are not signed off. Partition D has
+M5 straps every 2.7 um (MBIST-load drop 0.353%), and its whole run passed:
+`SIGNOFF PASS ktr_bank: 28 passed` (setup +57.1 ps, hold +4.3 ps). N15
+places the south row east to west, so that the block chains step from
+`u_bank3` straight up to `u_bank4` (scan wires 4.50%), with repeaters on
+long clock wires and the test mux fed from the clock root. On N15
+sign-off's `electrical` and `slack` pass (25 of 25, 96 of 96), but
+`clocks` fails on the core port register skew: 72.0 ps against 50 ps
+(85.6 ps in capture), since the tree delivers the injection gate's 967
+port registers late and the ECO can only delay a gate (pending row). Every
+own check passes on N15, flat timing on the parasitics of that run
+included. The next steps are a clock tree that brings the injection
+gate level with the request ports' registers, then `make signoff` from a
+clean checkout.
 
-The top's third whole run, on run N13 (flow at 5893075):
-`SIGNOFF FAIL ktr_top (not signed off): 27 passed; failed: clocks,
-electrical`. Setup (+10.8 ps at SS in func, capture and mbist), hold
-(+12.4 ps at FF in every mode), port register skew (at most 40.9 ps
-against 50 ps, every mode and corner), DRC, LVS, routing, IR, the grid,
-crossings, equivalence, the bench, coverage, gate-level simulation and
-mutants pass. `clocks` failed only on the pending row that N10's skew
-miss had left, which nothing failed under any more; the row is gone.
-`electrical` failed on one pin at SS: `load_slew24224/A` at 350.5 ps
-against 320 ps, at the end of 123 um of wire that the layout tool priced
-at 223 ps. The last ECO step now lists such pins with the open timer and
-puts a repeater ahead of them: run N13b (flow at f9d997c) is N13 with that
-one repeater, and `signoff run --only electrical,slack` passes on it (25
-of 25, 96 of 96). N13b is the layout of record, and a whole run on it is
-the next step. Two own targets miss on it: the top's scan wires (5.38%
-against 5%) and the partition's MBIST IR drop above. RTL is frozen
-(section below).
+The figures come from the runs recorded in `runs/` (this pass: the record
+of the whole run on N13b, partition D and run N15); the run table is
+`runs/runs.csv`, and sign-off's own figures of the whole run on N13b are
+in `runs/signoff.csv`. RTL is frozen (section below).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition), 16 of 16 (top) | whole sign-off runs |
+| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition), 16 of 16 (top) | whole runs C and N13b |
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
-| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 20 of 20 | whole runs N13 and C |
+| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole runs C and N13b |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 20 of 20 | whole runs N13b and C |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
-| Partition size | about 22,000 instances | 14,723 at synthesis, 19,241 placed | partition whole run (C) |
-| Top size | about 19,000 own instances | 29,425 at synthesis, 50,452 placed (N13) | whole run N13 |
-| Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +75.6 ps, hold +10.3 ps | partition whole run (C) |
-| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes (96 of 96): setup at SS +10.8 ps (func, capture, mbist); hold at FF +12.4 ps (every mode); `electrical` one pin over its slew limit on N13, none on N13b | whole run N13; `--only electrical,slack` on N13b |
-| Flat timing (own check) | as above | met in every mode and corner with the top's sign-off SPEF: setup at SS +4.3 ps (a path inside a partition); hold at FF +10.6 ps (func, mbist), +10.2 ps (capture, shift) | `make flat-timing`, run N13 |
-| SLVT share | at most 28% | partition 3.7%, top 16.9% | own check `stats-*`, partition C, run N13 |
-| Hold buffers | under 10% of cell area | partition 4.67%; top 3.99% (4,096 buffers, 287.7 um2) | own check `stats-*`, partition C, run N13 |
-| Partition IR drop | at most 0.7% under both loads | MBIST 0.78% (57.7 mW): open; workload 0.40% (19.5 mW), TT | `make ir-mbist-bank`, `make ir-bank`, partition C |
-| Top IR drop | at most 1.7% under both loads | workload 0.46% VDD, 0.41% VSS (171.8 mW); MBIST 0.59% VDD, 0.52% VSS (469.1 mW) | whole run N13, `make ir-mbist-top` on N13 |
+| Partition size | about 22,000 instances | 14,723 at synthesis; 19,241 placed (C), 19,472 (D) | whole run C, flow on D |
+| Top size | about 19,000 own instances | 29,425 at synthesis, 50,453 placed (N13b); 29,163 and 51,347 (N15) | whole run N13b, flow on N15 |
+| Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +75.6 ps, hold +10.3 ps (C); setup +57.1 ps, hold +4.3 ps (D) | whole runs C and D |
+| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` and `electrical` pass: setup at SS +10.8 ps, hold at FF +12.4 ps (N13b); setup at SS +3.3 ps (func, mbist) and +2.6 ps (capture), hold at FF +2.6 ps (N15) | whole run N13b; `--only electrical,slack,clocks` on N15 |
+| Port register skew | within 50 ps of the mean, every mode and corner | 40.9 ps (N13b); 72.0 ps in func at SS, 85.6 ps in capture at SS (N15): miss | whole run N13b; `--only electrical,slack,clocks` on N15 |
+| Flat timing (own check) | as above | met in every mode and corner, failing 0: on N13 setup at SS +4.3 ps, hold at FF +10.2 ps; on N15 setup at SS +1.4 ps (`u_bank4` to `u_xbar`), hold at FF +2.5 ps | `make flat-timing` on the SPEF of whole run N13 and of the `--only` run on N15 |
+| SLVT share | at most 28% | partition 3.7% (C), 4.8% (D); top 16.9% (N13b), 15.5% (N15) | own check `stats-*` |
+| Hold buffers | under 10% of cell area | partition 4.67% (C), 5.13% (D); top 3.99% (N13b), 5.30% (N15) | own check `stats-*` |
+| Partition IR drop | at most 0.7% under both loads | MBIST 0.78% on C: miss; **0.353%** on D (57.8 mW); workload 0.40% on C (19.5 mW), 0.19% on D (19.6 mW, whole run) | `make ir-mbist-bank`, `make ir-bank`, whole run D |
+| Top IR drop | at most 1.7% under both loads | workload 0.46% VDD, 0.41% VSS (N13b, 171.8 mW); MBIST 0.48% VDD, 0.46% VSS (N15, 469.8 mW) | whole run N13b, `make ir-mbist-top` on N15 |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on partition C (1,864 shifts) and on run N13 (17,098 shifts), no mismatch | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 4.49%; top 5.38%: open | own check `stats-*`, partition C, run N13 |
-| MBIST through the TAP | all 48 macros pass | pass on run N13's netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of partition C and run N13 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | partition C: DRC and LVS pass; top N13: `drc`, `lvs` and `routing` pass in the whole run | whole sign-off runs |
+| Scan shift simulation | all 16 chains | pass on D (1,864 shifts) and on N15 (17,098 shifts), no mismatch | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 4.49% (C), 4.59% (D); top 5.38% (N13b): miss; **4.50%** (N15) | own check `stats-*` |
+| MBIST through the TAP | all 48 macros pass | pass on N15's netlist | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of D and N15 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | C, D and N13b: `drc`, `lvs` and `routing` pass in the whole runs; not yet run on N15 | whole runs |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
@@ -83,26 +81,22 @@ report, a review or a failing test, and the record that gives it.
 
 ### Open work
 
-- A whole sign-off run of the top on run N13b, the layout of record. N13b
-  is N13 with one repeater; on N13 the whole run passed every check but
-  `electrical` (that pin) and `clocks` (the stale pending row).
-- Top scan wires, 5.38% against 5% on N13 (own check `stats-top`, pending
-  row). Most of the chain links cross the partitions in their RTL order:
-  each chain climbs from the east end of the south row to the west end of
-  the north row (about 750 um). Placing the south row east to west read
-  4.38% at placement (study N14), but its clock tree left a 226 um trunk
-  net without a repeater (412.6 ps of slew) and the two ECO rounds ended at
-  -21.6 ps of setup and -115.6 ps of hold, so the floorplan change is not
-  in the flow. Long trunk nets need repeaters before it can be.
-- Partition IR drop under MBIST, 0.78% against 0.7% (pending row). M5
-  straps at a 2.7 um pitch read 0.35% in a study build whose flow figures
-  held (setup +42.1 ps, hold +8.9 ps, scan wires 4.59%); that partition
-  then needs its whole run, and the top a new closure on its views.
+- Port register skew on N15, 72.0 ps against 50 ps (pending row
+  `ktr_top:clocks`). The request ports' registers and the injection
+  gate's stand in two groups, 665.5 to 796.4 ps at SS when the first ECO
+  round began, with the gate's group the late one. The ECO moves a gate
+  only by delay buffers, and the tree left this gate none, so it could not
+  bring it the 63.8 ps earlier that the window asked. On N13 the tree
+  delivered the core port registers within 795.2 to 823.0 ps, and the
+  limit was met (40.9 ps).
+- Whole sign-off run on N15 (`make signoff` from a clean checkout runs
+  both levels, then the own checks, in about five and a half hours on 15
+  cores). N15's margins are thinner than N13b's (setup +2.6 ps in capture,
+  hold +2.6 ps at FF at sign-off, against +10.8 ps and +12.4 ps).
 - The flow's timer reads wire slew on resistive nets far below the open
-  timer that sign-off uses (223 ps against 350.5 ps on one net). The last
-  ECO step checks slew with the open timer; setup and hold still come from
-  the layout tool, and agreed with sign-off on N13 (setup +10.3 ps in the
-  flow's probe against +10.8 ps, hold +10.2 ps against +12.4 ps).
+  timer that sign-off uses (223 ps against 350.5 ps on one N13 net). The
+  last ECO step checks slew with the open timer, and widens a wire that
+  crosses the partitions, where no row stands for a repeater.
 - `make signoff` from a clean checkout has not been run end to end.
 
 ## Documents
