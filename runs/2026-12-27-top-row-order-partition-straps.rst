@@ -202,18 +202,28 @@ on N15's final DEF (its own ``--out``)::
        965 of 1997 port registers over
      (and the same item at TT and FF, and in mbist)
 
-Setup at SS is +3.3 ps (func, mbist) and +2.6 ps (capture), hold at FF
-+2.6 ps in every mode (read from the run's timing reports), the flow's
-own figures within 0.2 ps. The port register skew is the miss. At the
-start of the first ECO round the core's 1,893 port registers arrived at
-665.5 to 796.4 ps at SS (N13: 795.2 to 823.0 ps), in two groups: the
-request ports' early and the injection gate's 967 late. The ECO's window
-asked the injection gate for -63.8 ps, but it moves a gate only by
-taking out or adding delay buffers, and the tree left that gate none, so
-the gate stayed (``shift +0.0 ps bounded to -63.8 ps``). The fix belongs
-in the clock tree stage: the injection gate's clock pin fed early enough
-that delay buffers can bring it level with the request ports' registers,
-as the test mux's clk input now is.
+Setup at SS is +3.3 ps (func, mbist) and +2.6 ps (capture), hold at FF +2.6
+ps in every mode (read from the run's timing reports), the flow's own
+figures within 0.2 ps. The port register skew is the miss. At the start of
+the first ECO round the core's 1,893 port registers arrived at 665.5 to
+796.4 ps at SS (N13: 795.2 to 823.0 ps), in two groups: the request ports'
+early and the injection gate's 967 late. The ECO's window asked the
+injection gate for -63.8 ps, but it moves a gate only by taking out or
+adding delay buffers, and the tree left that gate none, so the gate stayed
+(``shift +0.0 ps bounded to -63.8 ps``). A probe session on N15's clock
+tree database (a script outside the flow, on the global route estimate)
+read the injection gate's 967 port registers at 922.7 to 945.8 ps (mean
+934.1 ps) and the other 926 at 724.6 to 769.5 ps (mean 750.3 ps): the
+gate's clock pin arrives at 760.7 ps, level with the registers, and the
+gate's own tree adds about 175 ps behind it. The path to the gate runs west
+to x = 15 um and back east to x = 111 um, through a repeater of the
+long-wire step. Moving the gate's clock pin up one, two and three levels of
+the tree took it 34.7, 61.1 and 64.0 ps earlier, short of the 184 ps it
+needs there, at a slew of up to 146.5 ps. The fix belongs in the clock tree
+stage: the gate's clock pin fed from a net of the tree early enough, with
+repeaters on the way, that delay buffers can bring the gate's registers
+level with the request ports', as the test mux's clk input is now fed from
+the root.
 
 Flat timing (``make -k flat-timing TOP_SPEF_DIR=`` that run's
 ``parasitics``, with partition D's routed SPEF) met every mode and corner
