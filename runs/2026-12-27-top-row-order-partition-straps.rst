@@ -129,6 +129,9 @@ Run N13, for comparison            226.6 ps     -176.0 ps  -181.7 ps  within 11 
 
 Run N15 is the whole top flow at 0a764e0 on partition D's views, at five
 to six threads, from synthesis on (29,163 cells at synthesis; N13 29,425).
+The flow at 6f35394, whose changes to it are comments, built N15 again in
+the same build folder from the floorplan on, at four to eight threads: its final
+DEF and netlist match those that were checked, byte for byte.
 
 ============================== ========== ========== ======== ======== =========
 Stage (run N15)                Setup SS   Hold       TNS      Cells    Hold
