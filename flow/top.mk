@@ -49,7 +49,7 @@ $(TOP_DIR)/$(3)/$(1).odb: $(TOP_DIR)/$(3)/$(1).key
 	@grep -h '^\($(1)\|clock\|route\|eco\|finish\):' $(TOP_DIR)/$(3)/$(1).log || true
 endef
 
-$(eval $(call top_late_stage,cts,flow/ktr_top/cts.tcl,cts,$(TOP_DIR)/place/detail.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
+$(eval $(call top_late_stage,cts,flow/ktr_top/cts.tcl,cts,$(TOP_DIR)/place/detail.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/skew.tcl))
 $(eval $(call top_late_stage,route,flow/ktr_top/route.tcl,route,$(TOP_DIR)/cts/cts.odb,$(TOP_SDC) $(TOP_SDC_FILES)))
 # Two ECO rounds, each on the parasitics of the database before it as
 # sign-off's extractor gives them. The second repairs what the first left

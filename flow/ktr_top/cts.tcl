@@ -7,6 +7,7 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/figures.tcl
 source flow/lib/partitions.tcl
+source flow/lib/skew.tcl
 
 read_top_corner_libraries
 open_top_layout $::env(INPUT_DB)
@@ -147,6 +148,10 @@ detailed_placement
 # repaired on the estimate alone was mostly undone once routed.
 global_route -allow_congestion
 estimate_parasitics -global_routing
+# A clock gate's port registers are brought level with the core's other
+# port registers, by an earlier feed and delay buffers (skew.tcl), ahead
+# of the partitions, whose target is the registers' mean.
+feed_port_gates {estimate_parasitics -global_routing}
 balance_partitions {estimate_parasitics -global_routing}
 balance_aclk {estimate_parasitics -global_routing}
 balance_test_clock {estimate_parasitics -global_routing}

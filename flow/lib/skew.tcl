@@ -422,3 +422,176 @@ proc test_clock_port_gap {} {
     $core_mean $axi_mean $low $high]
   return [expr {$core_mean - $axi_mean}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates with port registers, in the clock tree stage
+# ----------------------------------------------------------------------------
+
+# The port registers behind a clock gate, and the core's other port
+# registers.
+proc gate_port_pins {gate} {
+  set others {}
+  foreach pin [core_port_register_pins] {
+    dict set others [get_full_name $pin] $pin
+  }
+  set own {}
+  foreach name [gated_registers $gate] {
+    set clock "[get_full_name [get_cells [string map {[ \\[ ] \\]} $name]]]/CLK"
+    if {[dict exists $others $clock]} {
+      lappend own [dict get $others $clock]
+      dict unset others $clock
+    }
+  }
+  return [list $own [dict values $others]]
+}
+
+# How much later than the core's other port registers the tree delivers a
+# gate's port registers, at SS.
+proc gate_port_gap {own others} {
+  return [expr {[mean_arrival $own ss] - [mean_arrival $others ss]}]
+}
+
+# The buffers that drive a pin's clock path, nearest first, each with the
+# arrival at its output.
+proc clock_ancestors {pin} {
+  set chain {}
+  set net [$pin getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain [list $inst [get_property [sta_pin $driver] arrival_max_rise]]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# A branch of buffers left without loads is taken out, up to the first
+# net that still has one. Returns the number of buffers removed.
+proc remove_dead_branch {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  return $removed
+}
+
+# A clock pin moves to the output net of a buffer higher up the tree, with
+# BUFx12f repeaters at most 90 um apart along the way, up or down from the
+# buffer and then across. Returns the repeaters added and the length.
+proc feed_clock_pin {pin source name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect [[$source findITerm Y] getNet]
+  remove_dead_branch $old
+  lassign [$source getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
+  set rise [expr {double($y1 - $y0) / $dbu}]
+  set run  [expr {double($x1 - $x0) / $dbu}]
+  set length [expr {abs($rise) + abs($run)}]
+  set added 0
+  for {set along 90.0} {$along < $length - 20.0} {set along [expr {$along + 90.0}]} {
+    if {$along <= abs($rise)} {
+      set x [expr {$x0 / double($dbu)}]
+      set y [expr {$y0 / double($dbu) + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set beyond [expr {$along - abs($rise)}]
+      set x [expr {$x0 / double($dbu) + ($run < 0 ? -$beyond : $beyond)}]
+      set y [expr {$y1 / double($dbu)}]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [sta_pin $pin] \
+      -location [list $x $y] -buffer_name $name -net_name $name]
+    join_region [$block findInst [get_full_name $buffer]]
+    incr added
+  }
+  return [list $added $length]
+}
+
+# The tree builder balances a clock gate's clock pin as if it were a
+# register, so the gate's own tree comes on top: on run N15 the injection
+# gate's 967 port registers arrived 169 ps after the core's other 926 on
+# the global route estimate, by a path that ran 100 um west of the gate
+# and back, and the ECO, which moves a gate only by its delay buffers,
+# found none to take out. Such a gate's clock pin moves to the nearest
+# buffer up the tree that is early enough, by the given reserve, and
+# delay buffers then bring its port registers level with the others, so
+# that the ECO can move the gate either way. A gate whose port registers
+# are early gets delay buffers only. The estimator given is rerun after
+# each change.
+proc feed_port_gates {estimate {reserve 60.0} {per_um 0.3}} {
+  set half 16.0
+  # The gates are listed first, since a feed removes the buffers that
+  # clocked a gate before.
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    lassign [gate_port_pins $gate] own others
+    if {![llength $own] || ![llength $others]} {
+      continue
+    }
+    set name [$gate getName]
+    set pin [$gate findITerm CLK]
+    set before [gate_port_gap $own $others]
+    set gap $before
+    set fed "its own net"
+    set repeaters 0
+    set length 0.0
+    if {$gap > $half} {
+      # The nearest buffer whose arrival, with the wire and repeaters down
+      # to the gate priced at per_um, leaves the reserve.
+      set target [expr {[get_property [sta_pin $pin] arrival_max_rise] - $gap - $reserve}]
+      lassign [$gate getLocation] gx gy
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set chain [clock_ancestors $pin]
+      set source {}
+      foreach link [lrange $chain 1 end] {
+        lassign $link inst arrival
+        lassign [$inst getLocation] x y
+        set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
+        set source $inst
+        if {$arrival + $per_um * $distance <= $target} {
+          break
+        }
+      }
+      if {$source eq ""} {
+        utl::error FLW 119 "$name: no buffer up its clock path"
+      }
+      set fed [format "%s (%.1f ps)" [$source getName] [get_property [sta_pin [$source findITerm Y]] arrival_max_rise]]
+      lassign [feed_clock_pin $pin $source "[string map {. _} $name]_clock_feed"] repeaters length
+      {*}$estimate
+      set gap [gate_port_gap $own $others]
+    }
+    set added 0
+    while {$gap < -$half && $added < 24} {
+      add_group_delay $name $pin BUFx4_ASAP7_75t_R
+      incr added
+      {*}$estimate
+      set gap [gate_port_gap $own $others]
+    }
+    utl::info FLW 118 [format "%s: %d port registers %.1f ps after the other %d; clock pin fed from %s through %d repeaters over %.0f um, %d delay buffers, now %.1f ps after them" \
+      $name [llength $own] $before [llength $others] $fed $repeaters $length $added $gap]
+  }
+}
