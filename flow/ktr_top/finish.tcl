@@ -31,9 +31,14 @@ save_stage ktr_top
 write_def [stage_file ktr_top def]
 write_verilog [stage_file ktr_top v]
 
+# The wires are extracted before the constraints are read, since each
+# port budget counts from a register chosen for its clock arrival when
+# they are read: chosen before extraction, on run N16, it put the
+# injection inputs' hold at FF at -21.3 ps, where sign-off's order of
+# reading (wires first, then each corner's constraints) gives +11.8 ps.
+extract_top_corners [stage_file ktr_top spef]
 load_top_tree_timing
 add_capture_corners
-extract_top_corners [stage_file ktr_top spef]
 report_tree_figures [stage_file ktr_top clock.rpt]
 report_stage finish
 puts "finish: hold at SS [format %.1f [worst_at ss min]],\

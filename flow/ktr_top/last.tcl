@@ -185,6 +185,29 @@ if {[info exists ::env(SLEW_PINS)] && [file exists $::env(SLEW_PINS)]} {
     if {[$block findNonDefaultRule long_wire] eq "NULL"} {
       create_ndr -name long_wire -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {M4:M7 *2}
     }
+
+    # A partition's output pin has no row beside it, so the BUFx12f was
+    # legalized beside the load on run N16, and the partition then drove
+    # the same wire with the buffer's larger input at its end (321.8 ps on
+    # the open timer, against 306.3 ps before). Such a wire is widened
+    # where it stands, and the load's pin is joined to it again, so that
+    # the global router takes the net up. Only its M7, the drop over the
+    # south row, is widened: widened on M5 as well, the wire broke the
+    # spacing to the neighbouring partition pins on run N16 (four router
+    # markers).
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      if {[$block findNonDefaultRule partition_wire] eq "NULL"} {
+        create_ndr -name partition_wire -width {M7 0.16} -spacing {M7 *2}
+      }
+      assign_ndr -ndr partition_wire -net [$net getName]
+      $iterm disconnect
+      $iterm connect $net
+      dict set changed [$inst getName] 1
+      incr widened
+      utl::info FLW 120 [format "%s: %s ps on the open timer, over its check at %s ps, no row halfway: partition-driven net %s widened" \
+        $name $slew $limit [$net getName]]
+      continue
+    }
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
       -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] \
       -buffer_name last_slew -net_name last_slew]
@@ -198,7 +221,7 @@ if {[info exists ::env(SLEW_PINS)] && [file exists $::env(SLEW_PINS)]} {
       $name $slew $limit $buffer_name [$wide getName]]
   }
 }
-utl::info FLW 113 "$repeated repeaters ahead of pins near their slew limit, $widened widened wires from a BUFx12f"
+utl::info FLW 113 "$repeated repeaters ahead of pins near their slew limit, $widened widened wires"
 
 # ----------------------------------------------------------------------------
 # Setup: faster flavours on the paths still short
