@@ -72,7 +72,7 @@ $(eval $(call top_late_stage,last,flow/ktr_top/last.tcl,eco2,$(TOP_DIR)/eco2/rer
 # where no ECO ran.
 TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/last.odb
 
-$(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),))
+$(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),flow/lib/scenes.tcl))
 
 # The layout tool takes the thread count from THREADS.
 $(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \

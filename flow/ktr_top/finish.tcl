@@ -7,8 +7,9 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/figures.tcl
 source flow/lib/partitions.tcl
+source flow/lib/scenes.tcl
 
-read_top_corner_libraries
+read_top_scene_libraries
 open_top_layout $::env(INPUT_DB)
 
 # ----------------------------------------------------------------------------
@@ -31,14 +32,22 @@ save_stage ktr_top
 write_def [stage_file ktr_top def]
 write_verilog [stage_file ktr_top v]
 
-# The wires are extracted before the constraints are read, since each
-# port budget counts from a register chosen for its clock arrival when
-# they are read: chosen before extraction, on run N16, it put the
-# injection inputs' hold at FF at -21.3 ps, where sign-off's order of
-# reading (wires first, then each corner's constraints) gives +11.8 ps.
-extract_top_corners [stage_file ktr_top spef]
-load_top_tree_timing
-add_capture_corners
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Timed as sign-off times it: the wires extracted first, then each mode's
+# constraints at one corner at a time (scenes.tcl), since each port budget
+# counts from a register chosen for its clock arrival when they are read.
+# With the constraints read once for both corners ahead of the wires, run
+# N16 read the injection inputs' hold at FF at -21.3 ps against +11.8 ps
+# in sign-off's order; with the wires read first and the capture corners
+# added after them, capture's figures were far off (hold at SS -222.7 ps
+# against sign-off's order's +24.0 ps).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file ktr_top spef]
+load_signoff_scenes [stage_file ktr_top spef]
 report_tree_figures [stage_file ktr_top clock.rpt]
 report_stage finish
 puts "finish: hold at SS [format %.1f [worst_at ss min]],\
