@@ -17,6 +17,50 @@ open_top_layout $::env(INPUT_DB)
 load_top_timing {scan_en}
 
 # ----------------------------------------------------------------------------
+# Test clock mux
+# ----------------------------------------------------------------------------
+
+# The placer puts the test clock mux beside the aclk port at the west edge,
+# while its 418 sinks stand at x = 31 to 417 um, 162 um on average. On run
+# N16 the mux's tree ran 280 um east again to the latest AXI4-Lite port
+# register, and in the scan modes clk reached the mux over 400 um of
+# repeaters from its root at the south edge, so that the AXI4-Lite port
+# registers arrived at 752.8 to 806.6 ps at SS in capture against the core
+# port registers' mean of 704.4 ps (sign-off allows 50 ps). The mux moves
+# to the middle of its sinks, where both clocks reach it sooner and its
+# tree is shorter; delay buffers ahead of its inputs then balance it.
+proc centre_test_mux {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_aclk_mux.u_mux]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 121 "the test clock mux drives no sink"
+  }
+  lassign [$mux getLocation] old_x old_y
+  set x [expr {round($x / $count)}]
+  set y [expr {round($y / $count)}]
+  $mux setLocation $x $y
+  join_region $mux
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 122 [format "test clock mux moved from %.1f, %.1f um to the middle of its %d sinks, %.1f, %.1f um" \
+    [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $count \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+centre_test_mux
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
