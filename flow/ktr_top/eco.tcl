@@ -174,6 +174,80 @@ proc clear_centre_straps {masters_var {slew_over 200.0}} {
   utl::info FLW 85 "$moved drivers of north-row pins under the centre straps moved beside them"
 }
 
+# ----------------------------------------------------------------------------
+# Test clock in the scan modes
+# ----------------------------------------------------------------------------
+
+# In the scan modes the AXI4-Lite port registers join the core's in one
+# port-skew check (test_clock_port_gap, skew.tcl). Balanced on the two
+# groups' means, run N17's first ECO round added a delay buffer that took
+# the AXI4-Lite port registers, whose own arrivals spread over 52 ps, from
+# 760.7 to 812.7 ps to 799.0 to 851.0 ps at SS, against a common mean of
+# about 797 ps: 54 ps after it, where before they stood within 36 ps. Sign-off judges each register's distance from the common
+# mean, so the worst such distance in the scan modes is what the ECO
+# balances.
+proc test_clock_port_worst {} {
+  set core [core_port_register_pins]
+  set_case_analysis 1 [get_ports scan_mode]
+  set arrivals {}
+  foreach pin [concat $core [axi_port_register_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+  if {![llength $arrivals]} {
+    utl::error FLW 123 "no port register has a clock arrival in the scan modes"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set worst 0.0
+  foreach arrival $arrivals {
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+  }
+  return $worst
+}
+
+# A delay buffer ahead of the mux's clk input is added, or one taken out,
+# only while the worst port register comes nearer the common mean by more
+# than 1 ps; a change that doesn't is undone.
+proc eco_balance_test_clock {} {
+  set prefix test_clock_delay
+  test_clock_port_gap
+  set before [test_clock_port_worst]
+  set worst $before
+  set changed 0
+  while {abs($changed) < 8} {
+    if {$changed >= 0} {
+      add_mux_delay A1 $prefix
+      set trial [test_clock_port_worst]
+      if {$trial < $worst - 1.0} {
+        set worst $trial
+        incr changed
+        continue
+      }
+      remove_mux_delay [first_mux_delay A1]
+      if {$changed > 0} {
+        break
+      }
+    }
+    if {[first_mux_delay A1] eq ""} {
+      break
+    }
+    remove_mux_delay [first_mux_delay A1]
+    set trial [test_clock_port_worst]
+    if {$trial < $worst - 1.0} {
+      set worst $trial
+      incr changed -1
+      continue
+    }
+    add_mux_delay A1 $prefix
+    break
+  }
+  utl::info FLW 124 [format "test_clock_delay: %+d delay buffers, worst port register %.1f ps from the scan modes' mean, %.1f ps before" \
+    $changed $worst $before]
+}
+
 # Hold buffers on setup paths
 # A round's clock moves and the next round's hold repair leave hold
 # buffers on paths that then miss setup. On run N8 the capture mode's
@@ -260,7 +334,7 @@ if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0 || $limits > 0} {
   set masters [cell_masters]
   rebalance_skew_groups
   eco_balance_mux_input B1 aclk_delay crossing_gap
-  eco_balance_mux_input A1 test_clock_delay test_clock_port_gap
+  eco_balance_test_clock
 
   # Slew on sign-off's parasitics: long nets from the north row's pins
   # missed the 320 ps limit by up to 105 ps where placement's estimate had
