@@ -153,6 +153,32 @@ if {[info exists ::env(SLEW_PINS)] && [file exists $::env(SLEW_PINS)]} {
       continue
     }
     set iterm [$inst findITerm [get_property $pin name]]
+
+    # The list names an output pin where a driver's own load sets the
+    # slew (run N17, load_slew22854/Y at 305.7 ps). A buffer then goes one
+    # size up; another cell is left, with a warning.
+    if {[get_property $pin direction] eq "output"} {
+      set master [[$inst getMaster] getName]
+      set stronger ""
+      if {[regexp {^BUFx([0-9]+)f?_(ASAP7_75t_[RLS]+)$} $master -> strength flavour]} {
+        foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
+          if {[string trimright [string range $size 4 end] f] > $strength} {
+            set stronger ${size}_$flavour
+            break
+          }
+        }
+      }
+      if {$stronger eq ""} {
+        utl::warn FLW 126 "$name: $slew ps on the open timer at an output of $master, not sized"
+        continue
+      }
+      start_global
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $stronger
+      dict set resized [$inst getName] 1
+      dict set changed [$inst getName] 1
+      utl::info FLW 125 "$name: $slew ps on the open timer at an output, $master sized to $stronger"
+      continue
+    }
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
