@@ -269,7 +269,39 @@ proc early_delay {inst} {
                     [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
 }
 
+# Sign-off wants a buffer between each port and the logic. Hold repair
+# may resize a port's own buffer to a delay cell, which then counts as a
+# hold buffer: on run N16 the second round removed input114, which had
+# become one, and cpl2_tag[7] met an AO32 directly (sign-off's
+# port_buffers). A buffer whose removal would leave a port's net with a
+# load or a driver other than a buffer stays.
+proc is_buffer_cell {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc port_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$input getBTerms]]} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst && ![is_buffer_cell [$iterm getInst]]} {
+        return 1
+      }
+    }
+  }
+  if {[llength [$output getBTerms]]} {
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_cell [$driver getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc remove_hold_buffer {inst} {
+  if {[port_buffer $inst]} {
+    return 0
+  }
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   if {[llength [$input getBTerms]]} {
