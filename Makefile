@@ -343,28 +343,32 @@ ci:
 #   1. the partition's whole run beside the top's layout, which needs only
 #      the partition's views;
 #   2. the top's whole run, whose levels check reads the partition's
-#      report, beside the own checks that need no top parasitics;
-#   3. flat timing on the top run's parasitics, and the scan views.
-# Every step runs whatever fails before it, and the target fails if any
-# step does: every failure here is open work.
+#      report, beside the light own checks that need no top parasitics;
+#   3. the top's IR drop under the MBIST load, flat timing on the top run's
+#      parasitics, and the scan views.
+# The top's whole run needs most of the machine's memory: one on run N16
+# was stopped by the out-of-memory killer at 15.4 GB with a timing run, two
+# layout builds and an IR run beside it. The IR run under the MBIST load
+# therefore waits for step 3. Every step runs whatever fails before it,
+# and the target fails if any step does: every failure here is open work.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-bank finish-top gds-top \
 	  SIGNOFF_JOBS=6 THREADS=8 TOP_THREADS=8 || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks \
-	  TOP_THREADS=12 CHECK_THREADS=2 IR_JOBS=2 || status=1; \
+	  TOP_THREADS=12 CHECK_THREADS=2 || status=1; \
+	$(MAKE) --no-print-directory -k ir-mbist-top IR_JOBS=8 || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing scan-views FLAT_THREADS=8 || status=1; \
 	exit $$status
 
 # The own checks of step 2: scan shift, scan statistics, reset and MBIST
-# on the routed netlists, then IR drop under the MBIST load, the top's run
-# after the partition's, whose report it reads.
+# on the routed netlists, then the partition's IR drop under the MBIST
+# load, whose report the top's run of that load reads in step 3.
 signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top stats-bank stats-top \
 	  reset-check reset-check-routed mbist-gate || status=1; \
-	$(MAKE) --no-print-directory ir-mbist-bank || status=1; \
-	$(MAKE) --no-print-directory ir-mbist-top || status=1; \
+	$(MAKE) --no-print-directory ir-mbist-bank IR_JOBS=2 || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-checks
