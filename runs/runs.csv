@@ -111,3 +111,15 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-27,ktr_bank,48,whole sign-off run (partition D),0.0571,,0.0043,,0,3504,19472,2026-12-27-top-row-order-partition-straps
 2026-12-27,ktr_top,48,whole sign-off run (run N13b),0.0108,,0.0124,,0,7206,50453,2026-12-27-top-row-order-partition-straps
 2026-12-27,ktr_top,48,"sign-off electrical, slack and clocks (run N15)",0.0026,,0.0026,,,7106,51347,2026-12-27-top-row-order-partition-straps
+2026-12-27,ktr_top,48,clock tree (run N16: injection gate fed earlier),-0.1679,-197.423,-0.1564,,,6709,45604,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,routed and extracted (run N16),-0.2111,-73.203,-0.1005,,,6709,45604,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,ECO round 1 (run N16),-0.0000,0.000,0.0107,,,7164,52097,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,ECO round 2 (run N16),-0.0017,-0.003,0.0102,,0,7199,52613,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,last step on sign-off's extractor (run N16),0.0021,0.000,0.0102,,0,7199,52613,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,clock tree (run N17: test clock mux centred),-0.1087,-32.574,-0.0739,,,6702,45113,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,routed and extracted (run N17),-0.0960,-1.808,-0.0542,,,6702,45113,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,ECO round 1 (run N17),-0.0008,-0.001,0.0100,,,7036,49289,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,ECO round 2 (run N17),-0.0000,0.000,0.0118,,0,7064,49710,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,last step on sign-off's extractor (run N17),0.0113,0.000,0.0116,,0,7064,49714,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,whole sign-off run stopped by the memory limit after 2 h 38 min (run N16),0.0026,,0.0118,,,7199,52613,2026-12-27-top-port-skew-test-mux
+2026-12-27,ktr_top,48,"sign-off electrical, slack and clocks (run N17)",0.0114,,0.0118,,,7064,49714,2026-12-27-top-port-skew-test-mux

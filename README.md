@@ -10,7 +10,7 @@ its in-flight commands have drained. The block is built in ASAP7 for
 48 slots and six 256x128 SRAMs each) under one top (`ktr_top`), with
 AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
-![Routed top level, run N15](doc/images/ktr_top_routed.png)
+![Routed top level, run N17](doc/images/ktr_top_routed.png)
 
 ## Status
 
@@ -21,26 +21,31 @@ setup at SS +10.8 ps and hold at FF +12.4 ps at the top. Two own checks
 miss on that pair: the top's scan wires (5.38% against 5%) and the
 partition's IR drop under the MBIST load (0.78% against 0.7%).
 
-**The flow at 0a764e0 and after builds partition D and top run N15**,
-which close both own-check misses but are not signed off. Partition D has
-M5 straps every 2.7 um (MBIST-load drop 0.353%), and its whole run passed:
-`SIGNOFF PASS ktr_bank: 28 passed` (setup +57.1 ps, hold +4.3 ps). N15
-places the south row east to west, so that the block chains step from
-`u_bank3` straight up to `u_bank4` (scan wires 4.50%), with repeaters on
-long clock wires and the test mux fed from the clock root. On N15
-sign-off's `electrical` and `slack` pass (25 of 25, 96 of 96), but
-`clocks` fails on the core port register skew: 72.0 ps against 50 ps
-(85.6 ps in capture), since the tree delivers the injection gate's 967
-port registers late and the ECO can only delay a gate (pending row). Every
-own check passes on N15, flat timing on the parasitics of that run
-included. The next steps are a clock tree that brings the injection
-gate level with the request ports' registers, then `make signoff` from a
-clean checkout.
+**The flow at 9899d3d builds partition D and top run N17**, which are not
+yet signed off as a pair. Partition D (M5 straps every 2.7 um) passed its
+whole run: `SIGNOFF PASS ktr_bank: 28 passed` (setup +57.1 ps, hold
++4.3 ps). N17 places the south row east to west (scan wires 4.46%), feeds
+the injection gate's clock from earlier in the tree and moves the test
+clock mux to the middle of its sinks, so that the port registers of both
+clocks stand together. On N17 sign-off's `electrical`, `slack` and
+`clocks` pass in an `--only` run (25 of 25, 96 of 96, and every clock item:
+port register skew 24.3 ps in func and 29.0 ps in capture at SS against
+50 ps); its one failed item is the pending row for N15's miss, which the
+run asks to remove and which is removed. Every own check passes on N17.
+The flow at 9899d3d rebuilt N17's ECO and later stages with the same DEF
+and netlist, byte for byte.
+
+Run N16, between the two, failed sign-off's `electrical` on one port
+buffer that the ECO removed (now kept), and its whole run was stopped by
+the machine's memory limit with `clocks` not reached. The next step is
+`make signoff` from a clean checkout, which has not yet run end to end
+(about five and a half hours on 15 cores, with nothing beside it).
 
 The figures come from the runs recorded in `runs/` (this pass: the record
-of the whole run on N13b, partition D and run N15); the run table is
-`runs/runs.csv`, and sign-off's own figures of the whole run on N13b are
-in `runs/signoff.csv`. RTL is frozen (section below).
+of runs N16 and N17; before it, the record of the whole run on N13b,
+partition D and run N15); the run table is `runs/runs.csv`, and
+sign-off's own figures of the whole run on N13b are in
+`runs/signoff.csv`. RTL is frozen (section below).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -51,21 +56,21 @@ in `runs/signoff.csv`. RTL is frozen (section below).
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 20 of 20 | whole runs N13b and C |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,723 at synthesis; 19,241 placed (C), 19,472 (D) | whole run C, flow on D |
-| Top size | about 19,000 own instances | 29,425 at synthesis, 50,453 placed (N13b); 29,163 and 51,347 (N15) | whole run N13b, flow on N15 |
+| Top size | about 19,000 own instances | 29,425 at synthesis, 50,453 placed (N13b); 29,163 and 49,714 (N17) | whole run N13b, flow on N17 |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +75.6 ps, hold +10.3 ps (C); setup +57.1 ps, hold +4.3 ps (D) | whole runs C and D |
-| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` and `electrical` pass: setup at SS +10.8 ps, hold at FF +12.4 ps (N13b); setup at SS +3.3 ps (func, mbist) and +2.6 ps (capture), hold at FF +2.6 ps (N15) | whole run N13b; `--only electrical,slack,clocks` on N15 |
-| Port register skew | within 50 ps of the mean, every mode and corner | 40.9 ps (N13b); 72.0 ps in func at SS, 85.6 ps in capture at SS (N15): miss | whole run N13b; `--only electrical,slack,clocks` on N15 |
-| Flat timing (own check) | as above | met in every mode and corner, failing 0: on N13 setup at SS +4.3 ps, hold at FF +10.2 ps; on N15 setup at SS +1.4 ps (`u_bank4` to `u_xbar`), hold at FF +2.5 ps | `make flat-timing` on the SPEF of whole run N13 and of the `--only` run on N15 |
-| SLVT share | at most 28% | partition 3.7% (C), 4.8% (D); top 16.9% (N13b), 15.5% (N15) | own check `stats-*` |
-| Hold buffers | under 10% of cell area | partition 4.67% (C), 5.13% (D); top 3.99% (N13b), 5.30% (N15) | own check `stats-*` |
+| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` and `electrical` pass: setup at SS +10.8 ps, hold at FF +12.4 ps (N13b); setup at SS +11.4 ps (func, mbist) and +12.1 ps (capture), hold at FF +11.8 ps, worst slew 299.9 ps against 320 ps (N17) | whole run N13b; `--only electrical,slack,clocks` on N17 |
+| Port register skew | within 50 ps of the mean, every mode and corner | 40.9 ps (N13b); 72.0 ps in func, 85.6 ps in capture at SS (N15): miss; **24.3 ps in func, 29.0 ps in capture at SS**, at most 22.2 ps at TT and 19.0 ps at FF (N17) | whole run N13b; `--only` runs on N15 and N17 |
+| Flat timing (own check) | as above | met in every mode and corner, failing 0: on N13 setup at SS +4.3 ps, hold at FF +10.2 ps; on N17 setup at SS +11.3 ps (func), +12.0 ps (capture), hold at FF +9.5 ps (a scan path inside each partition) | `make flat-timing` on the SPEF of whole run N13 and of the `--only` run on N17 |
+| SLVT share | at most 28% | partition 3.7% (C), 4.8% (D); top 16.9% (N13b), 13.1% (N17) | own check `stats-*` |
+| Hold buffers | under 10% of cell area | partition 4.67% (C), 5.13% (D); top 3.99% (N13b), 3.88% (N17) | own check `stats-*` |
 | Partition IR drop | at most 0.7% under both loads | MBIST 0.78% on C: miss; **0.353%** on D (57.8 mW); workload 0.40% on C (19.5 mW), 0.19% on D (19.6 mW, whole run) | `make ir-mbist-bank`, `make ir-bank`, whole run D |
-| Top IR drop | at most 1.7% under both loads | workload 0.46% VDD, 0.41% VSS (N13b, 171.8 mW); MBIST 0.48% VDD, 0.46% VSS (N15, 469.8 mW) | whole run N13b, `make ir-mbist-top` on N15 |
+| Top IR drop | at most 1.7% under both loads | workload 0.46% VDD, 0.41% VSS (N13b, 171.8 mW); MBIST 0.54% VDD, 0.58% VSS (N17, 469.7 mW) | whole run N13b, `make ir-mbist-top` on N17 |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on D (1,864 shifts) and on N15 (17,098 shifts), no mismatch | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 4.49% (C), 4.59% (D); top 5.38% (N13b): miss; **4.50%** (N15) | own check `stats-*` |
-| MBIST through the TAP | all 48 macros pass | pass on N15's netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of D and N15 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | C, D and N13b: `drc`, `lvs` and `routing` pass in the whole runs; not yet run on N15 | whole runs |
+| Scan shift simulation | all 16 chains | pass on D (1,864 shifts) and on N17 (17,098 shifts), no mismatch | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 4.49% (C), 4.59% (D); top 5.38% (N13b): miss; **4.46%** (N17) | own check `stats-*` |
+| MBIST through the TAP | all 48 macros pass | pass on N17's netlist | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of D and N17 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | C, D and N13b: `drc`, `lvs` and `routing` pass in the whole runs; N16: `drc` and `lvs` pass (stopped whole run); not yet run on N17 | whole runs |
 | Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
@@ -81,23 +86,19 @@ report, a review or a failing test, and the record that gives it.
 
 ### Open work
 
-- Port register skew on N15, 72.0 ps against 50 ps (pending row
-  `ktr_top:clocks`). The request ports' registers and the injection
-  gate's stand in two groups, 665.5 to 796.4 ps at SS when the first ECO
-  round began, with the gate's group the late one. The ECO moves a gate
-  only by delay buffers, and the tree left this gate none, so it could not
-  bring it the 63.8 ps earlier that the window asked. On N13 the tree
-  delivered the core port registers within 795.2 to 823.0 ps, and the
-  limit was met (40.9 ps).
-- Whole sign-off run on N15 (`make signoff` from a clean checkout runs
-  both levels, then the own checks, in about five and a half hours on 15
-  cores). N15's margins are thinner than N13b's (setup +2.6 ps in capture,
-  hold +2.6 ps at FF at sign-off, against +10.8 ps and +12.4 ps).
+- A whole sign-off run on N17 (paired with partition D), through
+  `make signoff` from a clean checkout, which has never run end to end
+  (about five and a half hours on 15 cores, with nothing beside it: the
+  top's whole run needs most of the machine's memory). DRC, LVS, routing,
+  IR under the workload, crossings and the rest have not run on N17; on
+  N16, whose layout differs in the clock tree and the ECO, `drc`, `lvs`,
+  `grid`, `crossings` and `power` passed before its run was stopped.
 - The flow's timer reads wire slew on resistive nets far below the open
-  timer that sign-off uses (223 ps against 350.5 ps on one N13 net). The
-  last ECO step checks slew with the open timer, and widens a wire that
-  crosses the partitions, where no row stands for a repeater.
-- `make signoff` from a clean checkout has not been run end to end.
+  timer that sign-off uses. The last ECO step checks slew with the open
+  timer, and widens a wire that crosses the partitions, where no row stands
+  for a repeater.
+- The hold constraints of partition D's timing views at its inputs grew by
+  up to 29.5 ps at FF against partition C's; the cause was not traced.
 
 ## Documents
 
