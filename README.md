@@ -35,7 +35,7 @@ run asks to remove and which is removed. Every own check passes on N17.
 The flow at 9899d3d rebuilt N17's ECO and later stages with the same DEF
 and netlist, byte for byte.
 
-Run N16, between the two, failed sign-off's `electrical` on one port
+Run N16, between N15 and N17, failed sign-off's `electrical` on one port
 buffer that the ECO removed (now kept), and its whole run was stopped by
 the machine's memory limit with `clocks` not reached. The next step is
 `make signoff` from a clean checkout, which has not yet run end to end
