@@ -7,6 +7,7 @@ module ktr_bist_ctrl
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 axi_rst_n,
   input  logic                                 scan_mode,
 
   // Start requests
@@ -120,19 +121,24 @@ module ktr_bist_ctrl
   // A start while busy is rejected, and so is the TAP's when both come at once
   assign start_reject = busy_q ? start_request : (axi_start & tap_start);
 
+  // rst_n alone abandons a run in progress and keeps the last run's results,
+  // whose toggles the register file would otherwise read as a new run or
+  // rejection. Both resets together, as at power-up, clear them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q             <= S_IDLE;
-      settle_q            <= '0;
-      bist_mode_q         <= 1'b0;
-      bist_start_q        <= 1'b0;
-      quiesce_q           <= 1'b0;
-      busy_q              <= 1'b0;
-      done_q              <= 1'b0;
-      owner_q             <= 1'b0;
-      slots_invalidated_q <= 1'b0;
-      run_toggle_q        <= 1'b0;
-      reject_toggle_q     <= 1'b0;
+      state_q      <= S_IDLE;
+      settle_q     <= '0;
+      bist_mode_q  <= 1'b0;
+      bist_start_q <= 1'b0;
+      quiesce_q    <= 1'b0;
+      busy_q       <= 1'b0;
+      if (!axi_rst_n) begin
+        done_q              <= 1'b0;
+        owner_q             <= 1'b0;
+        slots_invalidated_q <= 1'b0;
+        run_toggle_q        <= 1'b0;
+        reject_toggle_q     <= 1'b0;
+      end
     end else begin
       bist_start_q <= 1'b0;
 

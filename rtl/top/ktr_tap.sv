@@ -164,17 +164,27 @@ module ktr_tap
   logic [BIST_LEN-1:0] capture_value;
 
   // MBIST results are held while done is high and are read under the
-  // synchronized done.
+  // synchronized done. The synchronizer still shows the core's status from
+  // before this TAP's own start until the acknowledge returns, so a start
+  // in flight reads as busy and not done.
+  logic start_pending;
+  logic bist_busy_seen;
+  logic bist_done_seen;
+
+  assign start_pending  = start_req | start_ack_sync;
+  assign bist_busy_seen = bist_busy_sync | start_pending;
+  assign bist_done_seen = bist_done_sync & ~start_pending;
+
   always_comb begin
     capture_value = '0;
     if (select_idcode) begin
       capture_value[IDCODE_LEN-1:0] = IDCODE;
     end else if (select_bist) begin
-      capture_value[0] = bist_busy_sync;
-      capture_value[1] = bist_done_sync;
-      capture_value[2] = bist_pass & bist_done_sync;
-      capture_value[3 +: BIST_FAIL_W] = bist_fail & {BIST_FAIL_W{bist_done_sync}};
-      capture_value[3 + BIST_FAIL_W +: BIST_ADDR_W] = bist_fail_addr & {BIST_ADDR_W{bist_done_sync}};
+      capture_value[0] = bist_busy_seen;
+      capture_value[1] = bist_done_seen;
+      capture_value[2] = bist_pass & bist_done_seen;
+      capture_value[3 +: BIST_FAIL_W] = bist_fail & {BIST_FAIL_W{bist_done_seen}};
+      capture_value[3 + BIST_FAIL_W +: BIST_ADDR_W] = bist_fail_addr & {BIST_ADDR_W{bist_done_seen}};
     end else if (select_scan_mode) begin
       capture_value[0] = scan_mode;
       capture_value[1] = bist_mode_sync;

@@ -1106,6 +1106,7 @@ module ktr_top
   ktr_bist_ctrl u_bist_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .axi_rst_n         (axi_rst_n),
     .scan_mode         (scan_mode),
     .axi_start_strobe  (axi_bist_strobe),
     .tap_start_req     (tap_start_req),
