@@ -267,10 +267,12 @@ all: place-bank views-bank place-top
 # ============================================================================
 
 # Through global placement of the partition, which stops on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply, then equivalence of that netlist with the RTL.
+# endpoint, a constraint that matches nothing, an untimed bist_mode, an
+# illegal macro or an unconnected supply, then equivalence of that netlist
+# with the RTL, and the timed-input check on its failing case.
 ci-flow: $(BANK_DIR)/place/global.odb
 	@$(MAKE) --no-print-directory equiv-bank EQ_STAGE=global
+	@$(MAKE) --no-print-directory test-check-timed
 
 # ============================================================================
 # Pictures

@@ -7,13 +7,14 @@ set constraints [file dirname [info script]]
 set clock_period 1000.0
 source $constraints/ktr_bank_clock.tcl
 
-# Static test inputs
-# Scan and MBIST are off in functional mode. The static test inputs have no
-# boundary register, so the case reaches the scan flops, clock gates and
-# collar muxes directly.
+# Test inputs
+# Scan is off in functional mode. The scan inputs have no boundary register,
+# so the case reaches the scan flops and clock gates directly. bist_mode
+# rises at each accepted MBIST start and falls at the end of the run, both
+# on clk in this mode, so it is timed with the clocked inputs into the
+# collar muxes, the BIST engine and lkp_ready.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports bist_mode]
 
 source $constraints/ktr_bank_ports.tcl
 

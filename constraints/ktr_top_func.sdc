@@ -8,12 +8,12 @@ set clock_period 1000.0
 set axi_clock    aclk
 source $constraints/ktr_top_clocks.tcl
 
-# Static test inputs
-# Scan and MBIST are off. bist_mode is an inner net, so its case sits on
-# the output of its dont-touch buffer, a leaf pin that the flat layout keeps.
+# Test inputs
+# Scan is off. bist_mode switches on clk at every MBIST start and end, so
+# its route from the BIST controller to the eight partitions is timed here
+# as an ordinary path. Only the MBIST mode holds it, at 1.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_pins u_bist_mode_buf/Y]
 
 source $constraints/ktr_top_common.tcl
 

@@ -144,3 +144,20 @@ ir-mbist-bank:
 	  status=$$?; $(call power_figures,$(BANK_IR_MBIST_OUT)); exit $$status
 
 .PHONY: cts-bank route-bank eco-bank gds-bank views-bank-corners signoff-bank ir-bank ir-mbist-bank
+
+# ----------------------------------------------------------------------------
+# Timed-input check on its failing case
+# ----------------------------------------------------------------------------
+
+# The functional constraints with bist_mode held at 0 again, which the check
+# must refuse.
+test-check-timed: $(BANK_DIR)/synth/ktr_bank.v
+	@mkdir -p $(BUILD)/tests
+	@if $(bank_env) NETLIST=$< CELL_LIBS='$(call cell_libs,SS)' \
+	  $(call LAYOUT,tests/cases/check_timed_bad.tcl,$(BUILD)/tests/check_timed_bad.log) \
+	  > /dev/null 2>&1; then echo "check_timed passed bist_mode held by a case"; exit 1; fi
+	@grep -q 'FLW-0127.*no timed path from bist_mode' $(BUILD)/tests/check_timed_bad.log \
+	  || { echo "check_timed failed for another reason"; tail -5 $(BUILD)/tests/check_timed_bad.log; exit 1; }
+	@echo "check_timed rejects bist_mode held by a case, as it must"
+
+.PHONY: test-check-timed

@@ -6,6 +6,7 @@ source flow/ktr_bank/setup.tcl
 
 open_stage netlist
 check_endpoints
+check_timed from [get_ports bist_mode]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

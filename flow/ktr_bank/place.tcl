@@ -5,6 +5,7 @@
 source flow/ktr_bank/setup.tcl
 open_stage scan
 check_endpoints
+check_timed from [get_ports bist_mode]
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -6,6 +6,7 @@ source flow/ktr_top/setup.tcl
 
 open_stage netlist
 check_endpoints
+check_timed through [get_pins u_bist_mode_buf/Y]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

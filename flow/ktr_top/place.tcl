@@ -5,6 +5,7 @@
 source flow/ktr_top/setup.tcl
 open_stage scan
 check_endpoints
+check_timed through [get_pins u_bist_mode_buf/Y]
 
 # ----------------------------------------------------------------------------
 # Injection regions
@@ -329,13 +330,13 @@ estimate_parasitics -placement
 repair_design
 
 # Static test nets
-# Case analysis holds scan_mode and the output of the dont-touch bist_mode
-# buffer in both modes, and repair passes constant nets by, so bist_mode
-# reached all eight partitions on one unbuffered net, 1.65 ns of slew at
-# sign-off against 0.32 ns. Both nets are estimated and repaired once more
-# with the case lifted, since the estimate leaves out constant nets too,
-# and the case then goes back.
-set static_cases {func {scan_mode 0 u_bist_mode_buf/Y 0} capture {scan_mode 1 u_bist_mode_buf/Y 0}}
+# Case analysis holds scan_mode in both modes and bist_mode in capture, and
+# repair passes constant nets by, so such a net can reach all eight
+# partitions unbuffered (1.65 ns of slew at sign-off against 0.32 ns, seen
+# on bist_mode). Both nets are estimated and repaired once more with the
+# case lifted, since the estimate leaves out constant nets too, and the case
+# then goes back.
+set static_cases {func {scan_mode 0} capture {scan_mode 1 u_bist_mode_buf/Y 0}}
 proc static_objects {name} {
   if {[string match */* $name]} {
     return [get_pins $name]

@@ -41,13 +41,9 @@ proc save_layout {folder name} {
 # Timing behind the tree
 # ----------------------------------------------------------------------------
 
-# bist_mode is freed as well, so that the BIST side of the SRAM collars is
-# repaired with the functional side; as a static input it needs no timing
-# of its own.
 proc load_tree_timing {} {
   set ::clock_tree_built 1
-  load_timing {scan_en scan_mode bist_mode}
-  set_false_path -from [get_ports bist_mode]
+  load_timing {scan_en scan_mode}
   set_wire_rc -clock -layer M5
 }
 

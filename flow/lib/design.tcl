@@ -77,6 +77,14 @@ proc check_endpoints {} {
   }
 }
 
+# An input that switches in functional operation must be timed there, so a
+# case or false path that takes it out of timing fails the stage.
+proc check_timed {option object} {
+  if {![llength [find_timing_paths -path_delay max -$option $object]]} {
+    utl::error FLW 127 "no timed path $option [get_full_name $object]"
+  }
+}
+
 proc report_stage {stage} {
   set file [stage_file $stage timing.rpt]
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
