@@ -63,7 +63,7 @@ reaches only the deselected mux input.
 3. Modes
 ========
 
-The static test inputs have no boundary register at the partition, so case
+The test inputs have no boundary register at the partition, so case
 analysis on the partition's ports reaches the scan flops, clock gates and
 SRAM collars. At the top, ``bist_mode`` is an inner net, and its case sits on
 the output pin ``u_bist_mode_buf/Y`` of the dont-touch buffer that drives
@@ -74,18 +74,24 @@ The case analysis of each mode is listed below.
 =========== ============= =========== ========================================
 Mode        ``scan_mode`` ``scan_en`` ``bist_mode`` (top buffer, bank port)
 =========== ============= =========== ========================================
-``func``    0             0           0
+``func``    0             0           none, timed
 ``shift``   1             1           0
 ``capture`` 1             0           0
 ``mbist``   0             0           1
 =========== ============= =========== ========================================
 
-The BIST controller forces ``bist_mode`` to 0 while ``scan_mode`` is high,
-ahead of the buffer, because the flop behind it is scanned. The 0 that
-``shift`` and ``capture`` set is therefore the value that the logic sees, and
-a capture pattern never switches the collars. ``bist_mode`` rises only after
-the block has quiesced, so the functional side of the collars carries no
-transfer in ``mbist``, and the BIST side none in ``func``.
+``bist_mode`` rises at every accepted MBIST start and falls at the end of
+the run, on ``clk`` in functional operation. ``func`` therefore times it as
+an ordinary path, from the BIST controller's register over the top's route
+to the eight partitions, and inside each partition to the collar muxes, the
+BIST engine and ``lkp_ready``, with the partition's MBIST input budget
+(section 5). ``mbist`` holds it at 1 for the run itself. The BIST controller
+forces ``bist_mode`` to 0 while ``scan_mode`` is high, ahead of the buffer,
+because the flop behind it is scanned. The 0 that ``shift`` and ``capture``
+set is therefore the value that the logic sees, and a capture pattern never
+switches the collars. The floorplan and placement stages of both levels stop
+(FLW 127) when no timed path leaves the partition's ``bist_mode`` port or
+passes ``u_bist_mode_buf/Y`` in ``func``.
 
 4. Top port budgets
 ===================
@@ -121,8 +127,8 @@ stays timed. ``clk``, ``aclk`` and ``tck`` are clocks, and ``rst_n`` and
 5.1 Derivation
 --------------
 
-Every partition input other than the clock and the static test inputs is
-captured by a register, and every output leaves one. No register stands
+Every partition input other than the clock and the test inputs
+(``scan_mode``, ``scan_en``, ``bist_mode``) is captured by a register, and every output leaves one. No register stands
 between a bank and the band, so each boundary path is one cycle from a top
 register, over at most 450 um of buffered route (about 150 ps on M6 or M7),
 to a bank register, or back to the top's response mux and its register. The
@@ -197,8 +203,9 @@ Release, status, update, MBIST  40%, rising edge      55%, rising edge
 ``scan_in``, ``scan_out``       35%, falling edge     30%, rising edge
 =============================== ===================== ==========================
 
-``scan_mode``, ``scan_en`` and ``bist_mode`` carry the input budget too, but
-are constant in every mode. ``rst_n`` is synchronous at the partition, since
+``scan_mode`` and ``scan_en`` carry the input budget too, but are constant
+in every mode. ``bist_mode`` carries the MBIST budget and is timed in
+``func`` to the collar muxes, the BIST engine and ``lkp_ready``. ``rst_n`` is synchronous at the partition, since
 the top's reset synchronizer drives it from a register.
 
 5.4 Routed boundary paths
@@ -256,9 +263,10 @@ exceptions are listed below.
 ==================== ======================================= =====================================
 Exception            Commands                                Reason
 ==================== ======================================= =====================================
-Mode pins            ``set_case_analysis`` on ``scan_mode``, Static test pins of each mode
-                     ``scan_en`` and ``bist_mode``, in every (section 3)
-                     mode
+Mode pins            ``set_case_analysis`` on                Static test pins of each mode
+                     ``scan_mode`` and ``scan_en`` in every  (section 3). ``bist_mode`` switches
+                     mode, and on ``bist_mode`` in           only in ``func``, which times it
+                     ``shift``, ``capture`` and ``mbist``
 TAP crossings        ``set_max_delay 1000                    ``tck`` is asynchronous. The start
                      -ignore_clock_latency`` and             request and the status levels cross
                      ``set_false_path -hold`` between        through two-stage synchronizers, and
@@ -294,9 +302,10 @@ rests on it is an estimate.
 The partition's Liberty views are written from ``ktr_bank_func_view.sdc``,
 one corner in each session. The view files leave out
 ``set_driving_cell``, because the abstract would otherwise add the driver's
-delay to every arc. The model is written from ``func`` constants, which is
-sufficient because every boundary path is a register path and the static
-inputs are held at the top in every mode.
+delay to every arc. The model is written from ``func``, which leaves ``bist_mode`` free, so
+the views carry its arcs. That is sufficient because every other boundary
+path is a register path and ``scan_mode`` and ``scan_en`` are held at the
+top in every mode.
 
 9. Floorplan check
 ==================
