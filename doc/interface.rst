@@ -119,7 +119,10 @@ then InvMixColumns of round keys 13 down to 1, then round key 0.
 
 Without contention, the first beat is high after edge 10 when the request
 was accepted at edge 0, so the requester samples it at edge 11. This
-latency is the same for every bank and requester.
+latency is the same for every bank and requester. A lookup of a supported
+tag accepted at the first edge after ``rst_n`` ends, while the banks are
+still leaving reset, is granted one edge later, and its first beat is
+sampled at edge 12.
 
 A failed request returns exactly one beat with ``rspN_error``,
 ``rspN_last`` and the status code, ``rspN_key`` and ``rspN_gen`` zero and
@@ -228,8 +231,10 @@ A good frame replaces the key of its tag. The slot's waiting lookups are
 queued, its in-flight commands drain, the 30 round keys are written, and
 COMMIT sets the slot valid with the header's namespace ID and the next
 generation. INJ_GOOD is incremented at COMMIT. One replacement runs at a
-time in the block. A frame accepted while a replacement or INVALIDATE is in
-progress waits after unwrap. ``inj_ready`` falls only between frames.
+time in the block. A frame accepted while an injected key is being replaced
+waits before its unwrap, which holds that key until COMMIT. A frame accepted
+while an INVALIDATE runs is unwrapped and waits after it, and the next frame
+waits before its unwrap. ``inj_ready`` falls only between frames.
 
 6. AXI4-Lite registers
 ======================
@@ -243,6 +248,8 @@ A counter cleared by a write in the cycle in which the core counts an event
 reads 1 afterwards.
 
 The registers are listed below. RO registers ignore writes with OKAY.
+Reads of WO registers return zero with OKAY. Bits not listed read zero and
+are ignored on writes.
 
 ======= =============== ==== ==========================================================
 Offset  Name            Type Fields
@@ -250,14 +257,17 @@ Offset  Name            Type Fields
 0x000   ID              RO   0x4B545201
 0x004   CONFIG          RO   [15:0] tags (384), [23:16] slots per bank (48),
                              [27:24] macros per bank (6)
-0x008   STATUS          RO   [0] core in reset, [1] injection busy, [2] INVALIDATE busy,
-                             [3] MBIST busy, [4] ``bist_mode``
+0x008   STATUS          RO   [0] core in reset, [1] injection busy (a frame being
+                             received, unwrapped or waiting, or a replacement or
+                             INVALIDATE running), [2] INVALIDATE busy, [3] MBIST busy,
+                             [4] ``bist_mode``
 0x010-  KEK0-KEK7       WO   KEK, KEK0 holds key bytes 0 to 3 (byte 0 in [31:24]).
-0x02C                        Reads return zero.
+0x02C
 0x030   INJ_STATUS      RO   [0] result present, [1] last frame good, [3:2] reason of a
                              rejected frame (0 integrity, 1 unsupported tag,
                              2 header mismatch, 3 framing), zero after a good frame,
-                             [31:16] last tag
+                             [31:16] last tag. A good frame is reported at its
+                             COMMIT, a rejected frame when it is rejected.
 0x034   INJ_GOOD        RO   Frames committed (wraps at 2^32)
 0x038   INJ_FAIL        RO   Frames rejected
 0x040   SLOT_SEL        RW   [15:0] tag. A write takes a snapshot of the slot.
@@ -287,11 +297,14 @@ Offset  Name            Type Fields
 
 An INVALIDATE waits while an injected key is being replaced, since one
 replacement runs at a time, and then runs. Bits 1 to 3 of INV_STATUS hold
-until the next INVALIDATE write.
+until the next INVALIDATE write. An unsupported tag sets bit 2 alone, also
+while another INVALIDATE runs. An INVALIDATE that ends after a later write
+was rejected still sets bit 1.
 
-The snapshot is taken after the SLOT_SEL write's response and is complete
-when SLOT_STATE bit 2 is set, at most 16 ``clk`` cycles later. A tag at or
-above 384 sets bit 3 and leaves the other fields zero.
+The snapshot shows the slot at a ``clk`` edge after ``axi_bvalid`` rises for
+the SLOT_SEL write, and SLOT_STATE bit 2 is set at most 16 ``clk`` cycles
+after ``axi_bvalid`` rises. A tag at or above 384 sets bits 2 and 3 and
+leaves the other fields zero.
 
 7. Test access port
 ===================
@@ -326,7 +339,13 @@ leaves first on ``tdo``. The instruction register captures 0001.
 ========
 
 An MBIST start comes from BIST_CTRL or from the TAP's BIST register. A start
-while a run is in progress is rejected and sets BIST_STATUS bit 5. An
+while a run is in progress is rejected and sets BIST_STATUS bit 5.
+BIST_STATUS bit 0 and STATUS bit 3 are set from the accepted start, quiesce
+included, and an INVALIDATE written then is rejected as busy. A start from
+the TAP reaches the core at most 3 ``clk`` cycles after the ``tck`` rising
+edge that leaves Update-DR. A TAP start and a BIST_CTRL write closer
+together than that may be taken in either order, and the later one is
+rejected. An
 accepted start first quiesces the block: every ``reqN_ready`` falls,
 ``inj_ready`` falls once no frame is in progress, requests already accepted
 and pending replays are served, and a running replacement completes. When
@@ -336,7 +355,7 @@ end every slot is invalid, its generation is advanced, BIST_STATUS bit 4 is
 set, ``bist_mode`` falls and the ports are released. Results hold until the
 next accepted start. Completions are accepted throughout. BIST_STATUS,
 BIST_FAIL and BIST_ADDR and the TAP's BIST register show the same results,
-whichever master started the run.
+whichever master started the run, except after ``axi_aresetn`` (section 9).
 
 With ``scan_mode`` high the AXI4-Lite registers run on ``clk``, and the
 block's function is not defined.
@@ -354,20 +373,29 @@ reset. The minimum lengths and effects are listed below.
 Reset             Minimum      Effect when asserted alone
 ================= ============ ==================================================================
 ``rst_n``         8 ``clk``    Every slot invalid with count and generation zero, queues and
-                               pipelines empty, any replacement or MBIST run abandoned.
-                               ``reqN_ready``, ``cplN_ready`` and ``inj_ready`` low from the
-                               fourth edge after assertion, no ``rspN_valid`` from the sixth. Registers stay
-                               accessible, STATUS bit 0 is set, and INVALIDATE or BIST_CTRL
-                               written meanwhile are rejected. KEK is kept.
+                               pipelines empty, any replacement or MBIST run abandoned. An
+                               INVALIDATE or MBIST run that ``rst_n`` abandons clears its busy
+                               bit and sets no result. ``reqN_ready``, ``cplN_ready`` and
+                               ``inj_ready`` low from the fourth edge after assertion, no
+                               ``rspN_valid`` from the sixth. Whether a completion accepted
+                               before ``cplN_ready`` falls is counted in ERR_RELEASE or
+                               ERR_CPL_TAG is free. Registers stay accessible and STATUS bit 0 is
+                               set. INVALIDATE or BIST_CTRL written while STATUS bit 0 is set are
+                               rejected, a SLOT_SEL written then takes its snapshot after the
+                               core leaves reset, and a start from the TAP that reaches the core
+                               then is dropped and sets no status bit. KEK is kept.
 ``axi_aresetn``    8 ``aclk``  Register file cleared, KEK included, counters zero. AXI4-Lite
                                ready and valid outputs low. The core keeps running. A running
-                               INVALIDATE or MBIST completes, and its result is lost.
+                               INVALIDATE or MBIST completes. The INVALIDATE's result is lost.
+                               BIST_STATUS bits 1 to 4, BIST_FAIL and BIST_ADDR read zero until
+                               the next accepted start, and the TAP keeps the results.
 ``trst_n``        one ``tck``  TAP in Test-Logic-Reset, no start pending. Needs no ``tck`` edge.
 ================= ============ ==================================================================
 
-The first transfer after a reset ends is accepted: on the first ``clk``
-edge after ``rst_n`` rises at which the port's ready is high, within 6
-cycles, and likewise for AXI4-Lite.
+The first transfer after a reset ends is accepted on the first edge of the
+port's clock at which its ready is high, within 6 cycles of ``rst_n``
+rising, and within 6 ``aclk`` cycles of ``axi_aresetn`` rising for
+AXI4-Lite.
 
 10. Partition ports
 ===================

@@ -241,5 +241,4 @@ The models needed the choices below. They hold for the RTL.
    new lookup granted before that sample may go first, which the order
    rules of the interface specification allow.
 5. INVALIDATE is not started while an MBIST start is quiescing the block or
-   a run is in progress. The interface specification does not yet say how
-   such a write is answered.
+   a run is in progress.
