@@ -126,9 +126,12 @@ Edge   Level Register loaded
 ====== ===== =====================================================================
 
 The requirement allows the first round key to be sampled 12 cycles after the
-request, so the twelfth cycle is margin. Beats follow on consecutive cycles,
-and beat 30 is sampled at edge 40. The latency is the same for every bank and
-requester, which the reservations below depend on.
+request, so the twelfth cycle is margin. A lookup of a supported tag accepted
+at the first edge after ``rst_n`` ends, while the banks are still leaving
+reset, is granted one edge later, and its first beat is sampled at edge 12.
+Beats follow on consecutive cycles, and beat 30 is sampled at edge 40. The
+latency is the same for every bank and requester, which the reservations
+below depend on.
 
 3.2 Reservations
 ----------------
@@ -203,7 +206,9 @@ Step Unit           Action
 1    ``ktr_inject`` Receives the 11-beat frame (header, then wrapped semiblocks C0 to C9)
 2    ``ktr_unwrap`` Runs the 54 AES-256 decryptions under the KEK and rejects the frame
                     on an unsupported header tag, a bad integrity value, a P1 that
-                    differs from the header, or bad framing
+                    differs from the header, or bad framing. With nothing ahead of
+                    the frame, the bank samples BEGIN at most 3,240 cycles after the
+                    frame's last beat
 3    ``ktr_keyexp`` Waits until no other replacement or INVALIDATE is in progress
 4    ``ktr_keyexp`` Sends BEGIN. The bank sets replace pending, and lookups to the slot
                     wait from then on
@@ -218,8 +223,10 @@ Step Unit           Action
 ==== ============== ======================================================================
 
 A rejected frame leaves the bank untouched and is reported in INJ_STATUS and
-INJ_FAIL. A frame that arrives while another replacement runs is held after
-its unwrap, and ``inj_ready`` falls only between frames.
+INJ_FAIL. A frame accepted while an injected key is being replaced waits
+before its unwrap, which holds that key until COMMIT. A frame accepted while
+an INVALIDATE runs is unwrapped and waits after it, and the next frame waits
+before its unwrap. ``inj_ready`` falls only between frames.
 
 An INVALIDATE written to the register file runs steps 3 to 5 and 8. In place
 of the writes and COMMIT, the bank receives INVALIDATE, which clears valid and
