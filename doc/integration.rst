@@ -59,8 +59,10 @@ Assertion of ``rst_n`` and ``axi_aresetn`` may be asynchronous, but it reaches
 the logic through flops of the domain's own clock, so a reset given with its
 clock stopped has no effect until the clock starts. At power-up, ``trst_n``
 must be low until the supply is stable, which keeps the TAP in
-Test-Logic-Reset with no MBIST start. ``rst_n`` and ``axi_aresetn`` may then
-be released in any order, and either may later be asserted alone while the
+Test-Logic-Reset with no MBIST start. ``rst_n`` and ``axi_aresetn`` must be
+asserted together at power-up, each for its minimum length, because only
+both together clear the MBIST results. They may then be released in any
+order, and either may later be asserted alone while the
 other domain keeps running. The effect of each reset alone is given in the
 interface specification, section 9. After a release, the first transfer is
 accepted within 6 cycles, and no port accepts a transfer before.

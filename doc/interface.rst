@@ -327,6 +327,8 @@ Code   Name      Length Data register
 1000   BIST      3+72M  Capture: [0] busy, [1] done, [2] pass, [8M+2:3] fail bits
                         by k, then the first failing addresses by k, 8 bits each
                         (435 bits at M = 6). Results read as zero until done.
+                        A start from this register captures as busy, not
+                        done, from Update-DR until the core acknowledges it.
                         Update: [0] = 1 starts MBIST.
 1001   SCAN_MODE 2      Capture: [0] ``scan_mode``, [1] ``bist_mode``
 1111   BYPASS    1      Captures 0
@@ -356,6 +358,8 @@ set, ``bist_mode`` falls and the ports are released. Results hold until the
 next accepted start. Completions are accepted throughout. BIST_STATUS,
 BIST_FAIL and BIST_ADDR and the TAP's BIST register show the same results,
 whichever master started the run, except after ``axi_aresetn`` (section 9).
+The TAP's BIST register follows the core's status, a start written through
+BIST_CTRL included, two ``tck`` cycles late.
 
 With ``scan_mode`` high the AXI4-Lite registers run on ``clk``, and the
 block's function is not defined.
@@ -392,6 +396,10 @@ Reset             Minimum      Effect when asserted alone
 ``trst_n``        one ``tck``  TAP in Test-Logic-Reset, no start pending. Needs no ``tck`` edge.
 ================= ============ ==================================================================
 
+The results of a finished MBIST run are kept through ``rst_n`` alone and, in
+the TAP, through ``axi_aresetn`` alone. ``rst_n`` and ``axi_aresetn``
+asserted together, as at power-up, clear them.
+
 The first transfer after a reset ends is accepted on the first edge of the
 port's clock at which its ready is high, within 6 cycles of ``rst_n``
 rising, and within 6 ``aclk`` cycles of ``axi_aresetn`` rising for
@@ -401,7 +409,7 @@ AXI4-Lite.
 ===================
 
 Every ``ktr_bank`` output is driven by a register, and every input other
-than ``clk`` and the static test inputs (``scan_mode``, ``scan_en``,
+than ``clk`` and the test inputs (``scan_mode``, ``scan_en``,
 ``bist_mode``) is captured by a register. All ports lie on the south edge.
 E is the edge at which the bank samples an input.
 
@@ -413,7 +421,8 @@ Port                     Dir    Width        Description
 ``scan_mode``            in     1            Static
 ``scan_en``              in     1            Scan shift enable, clock gate test enable
 ``scan_in``/``scan_out``  in/ou t 16         Scan chains, stitched after synthesis
-``bist_mode``            in     1            Static, selects the collars' BIST side
+``bist_mode``            in     1            Selects the collars' BIST side. Switches
+                                             on ``clk`` at each MBIST start and end
 ``lkp_valid``            in     1            Lookup, at most one per 30 cycles
 ``lkp_ready``            out    1            Low in reset and with ``bist_mode``
 ``lkp_slot``             in     SLOT_W (6)   Slot

@@ -337,24 +337,28 @@ close at 1.0 ns in ``capture``.
 8. Modes
 ========
 
-The four modes and their static pins are listed below. ``bist_mode`` is an
-internal net, held by case analysis on the output of its dont-touch buffer.
+The four modes and their test pins are listed below. ``bist_mode`` is an
+internal net, held by case analysis on the output of its dont-touch buffer
+in every mode but ``func``.
 
 =========== ======== ================== ======= ============= =========== =============
 Mode        ``clk``  ``aclk``           ``tck`` ``scan_mode`` ``scan_en`` ``bist_mode``
 =========== ======== ================== ======= ============= =========== =============
-``func``    1.0 ns   2.0 ns             40 ns   0             0           0
+``func``    1.0 ns   2.0 ns             40 ns   0             0           timed
 ``shift``   10 ns    ``clk`` (test mux) 40 ns   1             1           0 (forced)
 ``capture`` 1.0 ns   ``clk`` (test mux) 40 ns   1             0           0 (forced)
 ``mbist``   1.0 ns   2.0 ns             40 ns   0             0           1
 =========== ======== ================== ======= ============= =========== =============
 
 In ``func`` the collars pass the functional path, and in ``mbist`` they
-select the BIST engine. The ICG test enable is ``scan_en``, so every gated
-clock runs in shift. ``scan_mode``, ``scan_en`` and ``bist_mode`` are not
-registered at the partition boundary, so case analysis on the partition
-ports reaches the logic. The constraints and their reasons are given in
-Constraints and Budgets.
+select the BIST engine. ``bist_mode`` rises at each accepted MBIST start and
+falls at the end of the run, on ``clk`` in functional operation, so ``func``
+times it from the BIST controller's register to the collar muxes, the BIST
+engine and ``lkp_ready`` of every partition. The ICG test enable is
+``scan_en``, so every gated clock runs in shift. ``scan_mode``, ``scan_en``
+and ``bist_mode`` are not registered at the partition boundary, so case
+analysis on the partition ports reaches the logic. The constraints and their
+reasons are given in Constraints and Budgets.
 
 9. Resets
 =========
@@ -376,14 +380,16 @@ in full in the interface specification, section 9.
 Reset             Minimum      Registers reset at       Effect alone
 ================= ============ ======================== ===================================
 ``rst_n``         8 ``clk``    top at edge 3, banks at  Core and banks cleared, every slot
-                               edge 4                   invalid, register file kept
+                               edge 4                   invalid, register file and MBIST
+                                                        results kept
 ``axi_aresetn``   8 ``aclk``   at ``aclk`` edge 3       Register file cleared with the KEK,
                                                         core keeps running
 ``trst_n``        one ``tck``  at once (asynchronous)   TAP in Test-Logic-Reset, no start
                                                         pending
 ================= ============ ======================== ===================================
 
-Edges are counted from the first one after the reset falls. A fall that
+``rst_n`` and ``axi_aresetn`` asserted together, as at power-up, also clear
+the MBIST results. Edges are counted from the first one after the reset falls. A fall that
 lands close to that edge can leave the first plain flop settling either way,
 and then every figure is one edge later, so the last bank register is reset
 by edge 5 at the latest. Eight cycles leave three edges of margin beyond
