@@ -341,26 +341,32 @@ ci:
 # ============================================================================
 
 # Both levels from the RTL to GDS with the sign-off command, then the own
-# checks, in three steps on the machine's 15 cores:
+# checks and the hand-off views, in four steps on the machine's 15 cores:
 #   1. the partition's whole run beside the top's layout, which needs only
 #      the partition's views;
 #   2. the top's whole run, whose levels check reads the partition's
 #      report, beside the light own checks that need no top parasitics;
-#   3. the top's IR drop under the MBIST load, flat timing on the top run's
-#      parasitics, and the scan views.
+#   3. the top's IR drop under the MBIST load, beside the views that no
+#      layout stage needs: the top's SPEF, abstract and timing models, and
+#      the partition's models of every corner;
+#   4. flat timing on the top run's parasitics, and the scan views;
+# and then the check that every hand-off view is there.
 # The top's whole run needs most of the machine's memory: one on run N16
 # was stopped by the out-of-memory killer at 15.4 GB with a timing run, two
 # layout builds and an IR run beside it. The IR run under the MBIST load
-# therefore waits for step 3. Every step runs whatever fails before it,
-# and the target fails if any step does: every failure here is open work.
+# and the views therefore wait for step 3. Every step runs whatever fails
+# before it, and the target fails if any step does: every failure here is
+# open work.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-bank finish-top gds-top \
 	  SIGNOFF_JOBS=6 THREADS=8 TOP_THREADS=8 || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks \
 	  TOP_THREADS=12 CHECK_THREADS=2 || status=1; \
-	$(MAKE) --no-print-directory -k ir-mbist-top IR_JOBS=8 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 ir-mbist-top views-bank-corners views-top \
+	  IR_JOBS=8 THREADS=4 TOP_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing scan-views FLAT_THREADS=8 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The own checks of step 2: scan shift, scan statistics, reset and MBIST
@@ -374,6 +380,58 @@ signoff-checks:
 	exit $$status
 
 .PHONY: signoff signoff-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of both levels that the integration notes list, under the
+# build folder given. The constraints and the register maps are committed.
+handoff_views = \
+  $(1)/ktr_top/final/ktr_top.gds $(1)/ktr_bank/final/ktr_bank.gds \
+  $(1)/ktr_top/final/views/ktr_top.lef $(1)/ktr_bank/final/views/ktr_bank.lef \
+  $(foreach corner,ss tt ff,$(1)/ktr_top/final/views/ktr_top_$(corner).lib) \
+  $(foreach corner,ss tt ff,$(1)/ktr_bank/final/views/ktr_bank_$(corner).lib) \
+  $(1)/ktr_top/final/ktr_top.v $(1)/ktr_bank/final/ktr_bank.v \
+  $(1)/ktr_top/final/ktr_top.rcx.spef \
+  $(foreach corner,ss tt ff,$(1)/ktr_bank/final/views/ktr_bank_$(corner).spef) \
+  $(1)/ktr_top/final/ktr_top.chains $(1)/ktr_bank/final/ktr_bank.chains
+
+HANDOFF_SOURCES = $(foreach mode,func shift capture mbist,constraints/ktr_top_$(mode).sdc) \
+  constraints/ktr_top_clocks.tcl constraints/ktr_top_common.tcl doc/interface.rst
+HANDOFF = $(call handoff_views,$(BUILD)) $(HANDOFF_SOURCES)
+
+# Takes the views as they stand and never builds them.
+handoff:
+	@absent=0; \
+	for file in $(HANDOFF); do \
+	  if [ ! -e $$file ]; then echo "missing  $$file"; absent=$$((absent + 1)); \
+	  elif [ ! -s $$file ]; then echo "empty    $$file"; absent=$$((absent + 1)); \
+	  else printf '%-8s %s, %s bytes\n' present $$file $$(stat -L -c %s $$file); fi; \
+	done; \
+	if [ $$absent -gt 0 ]; then echo "handoff: $$absent of $(words $(HANDOFF)) views missing or empty"; exit 1; fi; \
+	echo "handoff: all $(words $(HANDOFF)) views present"
+
+# A build folder whose views all hold a line but for the top's Liberty at
+# FF, which is missing, and the partition's netlist, which is empty.
+HANDOFF_BAD = $(BUILD)/tests/handoff
+
+test-handoff:
+	@rm -rf $(HANDOFF_BAD)
+	@for file in $(call handoff_views,$(HANDOFF_BAD)/build); do \
+	  mkdir -p $$(dirname $$file); echo view > $$file; done
+	@rm $(HANDOFF_BAD)/build/ktr_top/final/views/ktr_top_ff.lib
+	@: > $(HANDOFF_BAD)/build/ktr_bank/final/ktr_bank.v
+	@if $(MAKE) --no-print-directory handoff BUILD=$(HANDOFF_BAD)/build > $(HANDOFF_BAD)/handoff.log 2>&1; then \
+	  echo "handoff passed a missing and an empty view"; exit 1; fi
+	@grep -q '^missing  .*/ktr_top/final/views/ktr_top_ff.lib$$' $(HANDOFF_BAD)/handoff.log \
+	  && grep -q '^empty    .*/ktr_bank/final/ktr_bank.v$$' $(HANDOFF_BAD)/handoff.log \
+	  && grep -q '^handoff: 2 of ' $(HANDOFF_BAD)/handoff.log \
+	  || { echo "handoff failed for another reason"; cat $(HANDOFF_BAD)/handoff.log; exit 1; }
+	@grep '^missing\|^empty\|^handoff:' $(HANDOFF_BAD)/handoff.log
+	@echo "handoff rejects a missing and an empty view, as it must"
+
+.PHONY: handoff test-handoff
 
 # Power and IR drop figures of a run, from its report
 power_figures = test -f $(1)/report.json && python3 -c 'import json, sys; \

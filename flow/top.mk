@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk : ktr_top clock tree, routing, GDS and sign-off
+# top.mk : ktr_top clock tree, routing, GDS, views and sign-off
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -143,6 +143,55 @@ $(TOP_DIR)/final/ktr_top.gds: $(TOP_DIR)/final/ktr_top.def $(TOP_LYT) $(TOP_BANK
 gds-top: $(TOP_DIR)/final/ktr_top.gds
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The abstract and a timing model of each corner, one corner a session, in
+# the functional mode on the parasitics of sign-off's extractor, with the
+# partitions' models of that corner. TOP_VIEW_DB with an empty
+# TOP_VIEW_SPEF writes them for another database on estimated wires, such
+# as the placed top (views-top-placed).
+TOP_VIEW_DB   ?= $(TOP_DIR)/final/ktr_top.odb
+TOP_VIEW_SPEF ?= $(TOP_DIR)/final/ktr_top.rcx.spef
+TOP_VIEW_DIR  ?= $(TOP_DIR)/final/views
+TOP_VIEW_SDC  ?= $(TOP_SDC)
+
+# $(1) corner in lower case, $(2) the kit's corner name.
+define top_view
+$(TOP_VIEW_DIR)/$(1).key: FORCE $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) $(TOP_BANK_VIEWS)/ktr_bank.lef \
+    $(TOP_BANK_VIEWS)/ktr_bank_$(1).lib $(TOP_VIEW_SDC)
+	$$(call stamp,$(TOP_VIEW_DB) $(TOP_VIEW_SPEF) $(TOP_BANK_VIEWS)/ktr_bank.lef $(TOP_BANK_VIEWS)/ktr_bank_$(1).lib \
+	  $(TOP_VIEW_SDC) $(TOP_SDC_FILES) flow/ktr_top/views.tcl flow/lib/design.tcl,$(call cell_libs,$(2)))
+
+$(TOP_VIEW_DIR)/ktr_top_$(1).lib: $(TOP_VIEW_DIR)/$(1).key
+	@echo "ktr_top view $(1)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' \
+	  CELL_LIBS='$(call cell_libs,$(2))' MACRO_LIBS='$(TOP_BANK_VIEWS)/ktr_bank_$(1).lib' DONT_USE='$(DONT_USE)' \
+	  SDC=$(TOP_VIEW_SDC) INPUT_DB=$(TOP_VIEW_DB) PARASITICS=$(TOP_VIEW_SPEF) CORNER=$(1) VIEW_DIR=$(TOP_VIEW_DIR) \
+	  $$(call LAYOUT,flow/ktr_top/views.tcl,$(TOP_VIEW_DIR)/$(1).log) > /dev/null \
+	  || { tail -25 $(TOP_VIEW_DIR)/$(1).log; rm -f $$@; exit 1; }
+	@grep -h '^views:' $(TOP_VIEW_DIR)/$(1).log
+
+$(TOP_VIEW_DIR)/ktr_top_$(1).lib: THREADS = $(TOP_THREADS)
+endef
+
+$(eval $(call top_view,ss,SS))
+$(eval $(call top_view,tt,TT))
+$(eval $(call top_view,ff,FF))
+
+$(TOP_VIEW_DIR)/ktr_top.lef: $(TOP_VIEW_DIR)/ktr_top_ss.lib
+	@test -f $@
+
+views-top: $(TOP_VIEW_DIR)/ktr_top.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/ktr_top_$(corner).lib)
+
+# The same views of the placed top, with the placed partition's.
+views-top-placed:
+	@$(MAKE) --no-print-directory views-top TOP_VIEW_DB=$(TOP_DIR)/place/detail.odb TOP_VIEW_SPEF= \
+	  TOP_VIEW_DIR=$(TOP_DIR)/place/views TOP_BANK_VIEWS=$(BANK_DIR)/views
+
+spef-top: $(TOP_DIR)/final/ktr_top.rcx.spef
+
+# ----------------------------------------------------------------------------
 # Scan-chain definitions
 # ----------------------------------------------------------------------------
 
@@ -217,4 +266,4 @@ boundary-top:
 	  > /dev/null || { tail -5 $(TOP_DIR)/final/boundary.log; exit 1; }
 	@cat $(TOP_DIR)/final/boundary.rpt
 
-.PHONY: cts-top route-top eco-top finish-top gds-top scan-views signoff-top ir-top ir-mbist-top boundary-top
+.PHONY: cts-top route-top eco-top finish-top gds-top views-top views-top-placed spef-top scan-views signoff-top ir-top ir-mbist-top boundary-top
