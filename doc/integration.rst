@@ -152,32 +152,83 @@ through either path.
 8. Hand-off views
 =================
 
-The Makefile builds the views below.
+The views of both levels and their files are listed below. Built files lie
+under the build folder (``build/``), and the constraints and the register
+maps are kept in the repository.
 
-======================== ============================= =================================================
-View                     Levels                        Notes
-======================== ============================= =================================================
-GDS                      ``ktr_top``, ``ktr_bank``     The top's GDS holds the partitions and macros
-LEF abstract             ``ktr_top``, ``ktr_bank``     Pins, obstructions and supply pins. Each M6
-                                                       supply strap of ``ktr_bank`` is written as
-                                                       abutting pieces whose seams lie between the
-                                                       top's M7 pairs, so that drop analysis spreads
-                                                       the partition's current along its straps
-Liberty                  ``ktr_top``, ``ktr_bank``     One file per corner, slow and fast, each written
-                                                       in a session with that corner alone, from an SDC
-                                                       without ``set_driving_cell``, so no arc holds
-                                                       the driver's delay
-Netlist                  ``ktr_top``, ``ktr_bank``     Final Verilog with scan and hold buffers
-SPEF                     ``ktr_top``, ``ktr_bank``     One file per corner. The top's SPEF for timing
-                                                       is ``final/ktr_top.rcx.spef``, extracted as
-                                                       sign-off extracts; the layout tool's own, in
-                                                       ``final/ktr_top.spef``, prices clock trunks
-                                                       with a third of the resistance
-SDC                      ``ktr_top``                   One file per mode (``func``, ``shift``,
-                                                       ``capture``, ``mbist``)
-Scan-chain definition    ``ktr_top``, ``ktr_bank``     Order, length and inversion of every chain, traced
-                                                       from the final DEF (``make scan-views``). The
-                                                       library's scan flop has only an inverted output,
-                                                       so a chain can invert
-TAP and register maps    ``ktr_top``                   The interface specification, sections 6 and 7
-======================== ============================= =================================================
+===================== ============ ==========================================================
+View                  Level        Files
+===================== ============ ==========================================================
+GDS                   ``ktr_top``  ``ktr_top/final/ktr_top.gds``
+GDS                   ``ktr_bank`` ``ktr_bank/final/ktr_bank.gds``
+LEF abstract          ``ktr_top``  ``ktr_top/final/views/ktr_top.lef``
+LEF abstract          ``ktr_bank`` ``ktr_bank/final/views/ktr_bank.lef``
+Liberty               ``ktr_top``  ``ktr_top_ss.lib``, ``ktr_top_tt.lib`` and ``ktr_top_ff.lib``
+                                   in ``ktr_top/final/views``
+Liberty               ``ktr_bank`` ``ktr_bank_ss.lib``, ``ktr_bank_tt.lib`` and
+                                   ``ktr_bank_ff.lib`` in ``ktr_bank/final/views``
+Netlist               ``ktr_top``  ``ktr_top/final/ktr_top.v``
+Netlist               ``ktr_bank`` ``ktr_bank/final/ktr_bank.v``
+SPEF                  ``ktr_top``  ``ktr_top/final/ktr_top.rcx.spef``
+SPEF                  ``ktr_bank`` ``ktr_bank_ss.spef``, ``ktr_bank_tt.spef`` and
+                                   ``ktr_bank_ff.spef`` in ``ktr_bank/final/views``
+SDC                   ``ktr_top``  ``ktr_top_func.sdc``, ``ktr_top_shift.sdc``,
+                                   ``ktr_top_capture.sdc`` and ``ktr_top_mbist.sdc`` in
+                                   ``constraints/``, with ``ktr_top_clocks.tcl`` and
+                                   ``ktr_top_common.tcl``, which they read
+Scan-chain definition ``ktr_top``  ``ktr_top/final/ktr_top.chains``
+Scan-chain definition ``ktr_bank`` ``ktr_bank/final/ktr_bank.chains``
+TAP and register maps ``ktr_top``  The interface specification, sections 6 and 7
+===================== ============ ==========================================================
+
+``make signoff`` builds every view of the table. The top's SPEF, abstract
+and models and the partition's models of every corner are built in its
+third step, beside the top's IR drop run under the MBIST load (``make
+views-top views-bank-corners``). Its last step, ``make handoff``, lists
+every file of the table with its size and fails when one is missing or
+empty. ``make test-handoff`` shows it fail on a build folder in which the
+top's FF model is missing and the partition's netlist is empty.
+
+The top's GDS holds the partitions and the macros. Each netlist is the final
+Verilog with scan and hold buffers, and the top's instantiates ``ktr_bank``
+by name.
+
+Each abstract holds the level's signal pins, its supply pins and, on every
+layer that the level uses, an obstruction over the whole outline. The top's
+supply pins are its M9 straps. Each M6 supply strap of ``ktr_bank`` is
+written as abutting pieces whose seams lie between the top's M7 pairs, so
+that drop analysis spreads the partition's current along its straps.
+
+Each level has one Liberty model a corner (SS, TT and FF), written in a
+session with that corner's libraries alone, since with several corners
+loaded the fast model takes the slow delays. The models hold the functional
+mode and no driver delay. The partition's are written from view constraints
+without ``set_driving_cell``. The top's constraints set a driving cell on
+every input, and the session that writes the top's models leaves that
+command out. The top's models are timed on the SPEF below with the clock
+tree propagated and with the partition's model of the same corner. They have
+arcs to ``clk``, ``aclk`` and ``tck``. ``scan_en`` and ``scan_mode``, which
+the functional mode holds at 0, have none. False paths that name a
+``-through`` or ``-to`` point are left out of the models, so the scan
+outputs keep their clock-to-output arcs.
+
+The kit has one set of extraction rules, so a level's SPEF serves every
+corner. The top's is extracted from the final DEF as sign-off extracts,
+with the cut resistances of the kit's RC settings. The layout tool's own
+extraction, in ``ktr_top/final/ktr_top.spef``, prices clock trunks with a
+third of the resistance and is not handed over. The partition's SPEF of
+each corner is the one that its model of that corner was written on.
+
+The SDC files are one a mode (``func``, ``shift``, ``capture``, ``mbist``).
+They read the sign-off command's SDC helper for the port budgets, which
+count from the mean clock arrival at the port registers.
+
+The scan-chain definitions give the order, length and inversion of every
+chain, traced from the final DEF (``make scan-views``). The library's scan
+flop has only an inverted output, so a chain can invert.
+
+The top's abstract and models have so far been written on the placed top
+alone, with the placed partition's views and estimated wires, by ``make
+views-top-placed`` into ``ktr_top/place/views``. The abstract had 1,157
+signal pins and the two supply pins, and each model 2,298 timing groups.
+They have not yet been written on the routed top.
