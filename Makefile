@@ -332,7 +332,7 @@ ci:
 	$(MAKE) --no-print-directory ci-function test-macro-read
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan test-handoff
 
 .PHONY: ci ci-function ci-early
 
