@@ -2589,6 +2589,113 @@ module ktr_tb;
                                                   after[1], after[0]));
   endtask
 
+  // Shift from Shift-DR to Exit1-DR, reading the captured bits from bit 0.
+  // Only the first bit shifted in may be 1, and it ends in bit 0 after a
+  // full-length shift.
+  task automatic tap_shift_bits(input int length, input bit first_in, output bit [BIST_DR_BITS-1:0] data_out);
+    logic tdo_value;
+    logic enable_value;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap.step(i == length - 1, (i == 0) && first_in, tdo_value, enable_value);
+      check(enable_value === 1'b1 && (tdo_value === 1'b0 || tdo_value === 1'b1),
+            $sformatf("tdo_en %b tdo %b in shift bit %0d", enable_value, tdo_value, i));
+      data_out[i] = (tdo_value === 1'b1);
+    end
+  endtask
+
+  // A start at Update-DR, then Select-DR-Scan and Capture-DR on the next two
+  // tck edges, which IEEE 1149.1 allows. A full-length start shifts a 1 into
+  // bit 0. A one-bit start moves the captured done flag into bit 0. The read
+  // shifts zeros in, so its own Update-DR starts nothing.
+  task automatic tap_start_then_capture(input int start_bits, input int read_bits,
+                                        output bit [BIST_DR_BITS-1:0] previous,
+                                        output bit [BIST_DR_BITS-1:0] captured);
+    bit [3:0] ir;
+    tap.shift_ir(IR_BIST, ir);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    tap_shift_bits(start_bits, start_bits == BIST_DR_BITS, previous);
+
+    // Update-DR, Select-DR-Scan, Capture-DR, Shift-DR
+    tap.move(1'b1);
+    tap.move(1'b1);
+    tap.move(1'b0);
+    tap.move(1'b0);
+    tap_shift_bits(read_bits, 1'b0, captured);
+    tap.move(1'b1);
+    tap.move(1'b0);
+  endtask
+
+  // The start is in flight or taken: busy, not done, every result bit zero
+  function automatic void check_capture_after_start(bit [BIST_DR_BITS-1:0] captured, string when);
+    check(captured == BIST_DR_BITS'(1),
+          $sformatf("TAP capture two tck edges after a start, %s: busy %b done %b pass %b, %0d fail bits and %0d address bits set",
+                    when, captured[0], captured[1], captured[2], $countones(captured[DR_FAIL_LSB +: BIST_FAIL_W]),
+                    $countones(captured[DR_ADDR_LSB +: BIST_ADDR_W])));
+  endfunction
+
+  // The whole BIST register as captured after a finished run
+  function automatic bit [BIST_DR_BITS-1:0] expected_capture();
+    bit [BIST_DR_BITS-1:0] value;
+    value = '0;
+    value[1] = 1'b1;
+    value[2] = !ram_fault;
+    value[DR_FAIL_LSB +: BIST_FAIL_W] = expected_fail_bits();
+    value[DR_ADDR_LSB +: BIST_ADDR_W] = expected_fail_addr();
+    return value;
+  endfunction
+
+  // Busy, done and pass as the TAP captures them, and with failing macros
+  // the fail bits, which read zero unless done is expected
+  task automatic expect_tap_status(bit [2:0] expected, string when);
+    bit [2:0]             status_bits;
+    bit [BIST_FAIL_W-1:0] fail_bits;
+    tap_bist_status(status_bits);
+    fail_bits = expected[1] ? expected_fail_bits() : '0;
+    check(status_bits == expected && tap_out[DR_FAIL_LSB +: BIST_FAIL_W] == fail_bits,
+          $sformatf("TAP capture %s: busy %b done %b pass %b, %0d fail bits set; expected busy %b done %b pass %b, %0d fail bits",
+                    when, status_bits[0], status_bits[1], status_bits[2],
+                    $countones(tap_out[DR_FAIL_LSB +: BIST_FAIL_W]), expected[0], expected[1], expected[2],
+                    $countones(fail_bits)));
+  endtask
+
+  // rst_n alone keeps the last results in the register file and the TAP.
+  // axi_aresetn alone clears them from the register file until the next
+  // accepted start, and the TAP keeps them.
+  task automatic tap_results_across_resets();
+    bit [31:0] finished_status;
+    finished_status = {27'h0, 2'b11, !ram_fault, 2'b10};
+
+    note("MBIST results across rst_n alone");
+    core_reset(10);
+    wait_cycles(40);
+    reg_expect(REG_BIST_STATUS, finished_status, "BIST_STATUS after rst_n alone");
+    check_bist_registers(expected_fail_bits(), expected_fail_addr(), "after rst_n alone");
+    expect_tap_status({!ram_fault, 2'b10}, "after rst_n alone");
+
+    note("MBIST results across axi_aresetn alone");
+    axi_reset(8);
+    wait_cycles(20);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after axi_aresetn alone");
+    check_bist_registers('0, '0, "after axi_aresetn alone");
+    expect_tap_status({!ram_fault, 2'b10}, "after axi_aresetn alone");
+
+    // Still cleared after a later rst_n alone
+    core_reset(10);
+    wait_cycles(40);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after axi_aresetn, then rst_n alone");
+    check_bist_registers('0, '0, "after axi_aresetn, then rst_n alone");
+    expect_tap_status({!ram_fault, 2'b10}, "after axi_aresetn, then rst_n alone");
+
+    // The next accepted start shows its results again
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    check_bist_results(1'b0);
+    invalidate_all();
+  endtask
+
   // AXI4-Lite read driven on clk edges, for scan_mode high with aclk stopped
   task automatic clk_domain_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
                                  output bit answered);
@@ -2682,6 +2789,20 @@ module ktr_tb;
                     captured[2], captured[DR_FAIL_LSB +: BIST_FAIL_W]));
     reg_expect(REG_BIST_STATUS, {27'h0, 2'b11, !ram_fault, 2'b10}, "BIST_STATUS after a TAP run", 32'h1f);
 
+    // A full-length start read back right after its Update-DR. The first
+    // shift reads the last run's results, the second the new run's start.
+    begin
+      bit [BIST_DR_BITS-1:0] previous;
+      tap_start_then_capture(BIST_DR_BITS, BIST_DR_BITS, previous, captured);
+      check(previous == expected_capture(),
+            $sformatf("TAP read of the results before a start: busy %b done %b pass %b fail 0x%h", previous[0],
+                      previous[1], previous[2], previous[DR_FAIL_LSB +: BIST_FAIL_W]));
+      check_capture_after_start(captured, "after a run from the TAP");
+      wait_bist_idle();
+      check_bist_results(1'b1);
+      invalidate_all();
+    end
+
     // A start shifted in but cut off by trst_n before Update-DR leaves
     // nothing pending. One shift puts the captured done flag in bit 0.
     tap.shift_ir(IR_BIST, ir);
@@ -2765,6 +2886,7 @@ module ktr_tb;
     wait_cycles(300);
     reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a TAP start dropped by trst_n", 32'h1);
     reg_expect(REG_STATUS, 32'h0, "STATUS after a TAP start dropped by trst_n", 32'h18);
+    tap_results_across_resets();
 
     // SCAN_MODE sees scan_mode; the block is reset afterwards because the
     // aclk domain switched clocks
@@ -2850,6 +2972,17 @@ module ktr_tb;
     check(bist_mode_edge >= 0, "bist_mode never seen set during the run");
   endtask
 
+  // For a run that may have finished before the first read
+  task automatic wait_bist_idle(int limit = 60000);
+    bit [31:0] bist_status;
+    int        start;
+    start       = int'(cycle);
+    bist_status = 32'h1;
+    while (bist_status[0] && int'(cycle) - start < limit)
+      reg_read(REG_BIST_STATUS, bist_status);
+    check(!bist_status[0], "MBIST run never finished");
+  endtask
+
   // Lookups not yet accepted may meet the quiesce: served before it, or
   // INVALID after the run
   function automatic void allow_invalid_after_bist();
@@ -2915,6 +3048,105 @@ module ktr_tb;
     end
   endtask
 
+  // rst_n alone keeps the results of a finished run, and a start rejected
+  // two runs earlier must not show again as BIST_STATUS bit 5
+  task automatic bist_results_across_core_reset();
+    note("MBIST results across rst_n alone");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    reg_expect(REG_BIST_STATUS, 32'h16, "BIST_STATUS after a run");
+    invalidate_all();
+    core_reset(10);
+    wait_cycles(40);
+    reg_expect(REG_BIST_STATUS, 32'h16, "BIST_STATUS after rst_n alone");
+    expect_tap_status(3'b110, "after rst_n alone");
+
+    // A run with a start rejected, a clean run, then rst_n alone
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_cycles(50);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    reg_expect(REG_BIST_STATUS, 32'h36, "BIST_STATUS after a run with a start rejected");
+    invalidate_all();
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    reg_expect(REG_BIST_STATUS, 32'h16, "BIST_STATUS after the run that follows");
+    invalidate_all();
+    core_reset(10);
+    wait_cycles(40);
+    reg_expect(REG_BIST_STATUS, 32'h16, "BIST_STATUS after rst_n alone, two runs after a rejected start");
+    expect_tap_status(3'b110, "after rst_n alone, two runs after a rejected start");
+  endtask
+
+  // rst_n in the middle of the March abandons the run: the ports are
+  // released, nothing is busy or done, and no result appears later
+  task automatic bist_run_abandoned();
+    bit [31:0] status;
+    int        start;
+    note("MBIST run abandoned by rst_n");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start  = int'(cycle);
+    status = '0;
+    while (!status[4] && int'(cycle) - start < 2000)
+      reg_read(REG_STATUS, status);
+    check(status[4], "bist_mode never seen set before rst_n");
+    wait_cycles(500);
+    #(period_ns * 0.3);
+    core_reset(10);
+    wait_ports_ready(6);
+    wait_cycles(40);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a run abandoned by rst_n", 32'h37);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a run abandoned by rst_n", 32'h18);
+    check_bist_registers('0, '0, "after a run abandoned by rst_n");
+    expect_tap_status(3'b000, "after a run abandoned by rst_n");
+
+    // Longer than a whole run
+    wait_cycles(3000);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS long after a run abandoned by rst_n", 32'h37);
+
+    // The next start runs in full
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done();
+    reg_expect(REG_BIST_STATUS, 32'h16, "BIST_STATUS after the run that follows an abandoned one");
+    invalidate_all();
+  endtask
+
+  // Capture-DR through Select-DR-Scan right after the start's Update-DR.
+  // A one-bit start and a three-bit read keep it short. The last run
+  // passed, so its fail bits are zero whether masked or not.
+  task automatic tap_capture_after_start(string when);
+    bit [BIST_DR_BITS-1:0] previous;
+    bit [BIST_DR_BITS-1:0] captured;
+    tap_start_then_capture(1, 3, previous, captured);
+    check(previous[0] == 1'b0, $sformatf("TAP capture before a start %s shows busy", when));
+    check_capture_after_start(captured, when);
+    wait_bist_done();
+    reg_expect(REG_BIST_STATUS, 32'h1e, $sformatf("BIST_STATUS of a TAP run started %s", when));
+    invalidate_all();
+  endtask
+
+  // rst_n and axi_aresetn together, as at power-up, clear the results. tck
+  // runs and trst_n stays high, so the TAP reads the core as it is.
+  task automatic bist_results_at_power_up();
+    int unsigned aclk_edges;
+    note("MBIST results across rst_n and axi_aresetn together");
+    reset_counters();
+    kek = '0;
+    #(period_ns * 0.2);
+    start_core_reset();
+    axi_aresetn = 1'b0;
+    aclk_edges  = axi.edge_count;
+    while (axi.edge_count - aclk_edges < 8)
+      @(posedge aclk);
+    #(period_ns / 2);
+    end_core_reset();
+    axi_aresetn = 1'b1;
+    wait_ports_ready(6);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after rst_n and axi_aresetn together");
+    expect_tap_status(3'b000, "after rst_n and axi_aresetn together");
+    write_kek(random_key());
+  endtask
+
   task automatic test_mbist();
     int                    tags [$];
     int                    id;
@@ -2930,6 +3162,14 @@ module ktr_tb;
     key256_t               data_key;
 
     start_block();
+
+    // Results across each reset, and TAP captures right after a start
+    bist_results_across_core_reset();
+    bist_run_abandoned();
+    tap_capture_after_start("after a run from AXI4-Lite");
+    tap_capture_after_start("after a run from the TAP");
+    bist_results_at_power_up();
+
     for (int b = 0; b < 4; b++)
       tags.push_back(bank_tag(b));
     install(tags);
@@ -3572,7 +3812,7 @@ module ktr_tb;
       "inject"       : return 1.6e5;
       "replace"      : return 1.6e5;
       "axi"          : return 6.0e4;
-      "tap"          : return 1.6e5;
+      "tap"          : return 2.5e5;
       "mbist"        : return 2.0e5;
       "resets"       : return 1.6e5;
       "random_start" : return 1.6e5;
