@@ -34,9 +34,10 @@ TOP_SIGNOFF_OUT  ?=
 # ----------------------------------------------------------------------------
 
 # $(1) stage, $(2) script, $(3) folder, $(4) input database, $(5) other
-# inputs. Each stage reads the database of the one before and saves its own.
+# inputs. Each stage reads the database of the one before and saves its own,
+# and waits for the routed partition's views.
 define top_late_stage
-$(TOP_DIR)/$(3)/$(1).key: FORCE $(4) $(5)
+$(TOP_DIR)/$(3)/$(1).key: FORCE $(4) $(5) $(TOP_LATE_VIEWS)
 	$$(call stamp,$(4) $(5) $(2) $(TOP_LATE_FLOW) $(TOP_LATE_VIEWS),$(TOP_LATE_LIBS))
 
 $(TOP_DIR)/$(3)/$(1).odb: $(TOP_DIR)/$(3)/$(1).key
