@@ -65,12 +65,6 @@ set_input_delay  {*}$at_clk -min 0.0 $inputs
 set_output_delay {*}$at_clk -max $output_delay $outputs
 set_output_delay {*}$at_clk -min 0.0 $outputs
 
-# lkp_ready enters the crossbar's round-robin arbiter at the top, and the
-# grant then enables the lookup registers of the bank, several gates more
-# than the register at the end of the other outputs. It leaves the
-# partition by 35% of the cycle.
-set_output_delay {*}$at_clk -max [expr {0.65 * $clock_period}] [get_ports lkp_ready]
-
 # Scan chain links
 # Every scan_in is driven by a lockup latch, the top segment's or the
 # previous partition's, that opens on the falling edge, so its delay counts

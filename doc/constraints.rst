@@ -198,22 +198,14 @@ listed below.
 Ports                           Input delay           Output delay
 =============================== ===================== ==========================
 Lookup, replay, key stream      40%, rising edge      55%, rising edge
-``lkp_ready``                   none                  65%, rising edge
 Release, status, update, MBIST  40%, rising edge      55%, rising edge
 ``rst_n``                       40%, rising edge      none
 ``scan_in``, ``scan_out``       35%, falling edge     30%, rising edge
 =============================== ===================== ==========================
 
-``lkp_ready`` enters the crossbar's round-robin arbiter at the top, and the
-grant then enables the bank's lookup registers, several gates more than a
-register at the end of the other outputs. The partition therefore drives
-it by 35% of the cycle, beyond the 55% floor that sign-off holds for every
-output.
-
 ``scan_mode`` and ``scan_en`` carry the input budget too, but are constant
 in every mode. ``bist_mode`` carries the MBIST budget and is timed in
-``func`` to the collar muxes, the BIST engine and ``lkp_ready``. ``rst_n``
-is synchronous at the partition, since
+``func`` to the collar muxes, the BIST engine and ``lkp_ready``. ``rst_n`` is synchronous at the partition, since
 the top's reset synchronizer drives it from a register.
 
 5.4 Routed boundary paths
