@@ -271,6 +271,25 @@ proc faster_master {master} {
   return ""
 }
 
+# An endpoint by its name, a cell pin or a port. find_timing_paths stops
+# the session on an empty -to, which a port endpoint gave on run N19.
+proc endpoint_object {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set pins [get_pins -quiet $escaped]
+  if {[llength $pins]} {
+    return $pins
+  }
+  return [get_ports -quiet $escaped]
+}
+
+proc worst_path_to {kind scene name} {
+  set endpoint [endpoint_object $name]
+  if {![llength $endpoint]} {
+    return ""
+  }
+  return [lindex [find_timing_paths -path_delay $kind -corner $scene -to $endpoint] 0]
+}
+
 proc short_endpoints {kind scenes margin} {
   set ends {}
   foreach scene $scenes {
@@ -315,8 +334,7 @@ foreach pass {1 2 3} {
     lassign $figures scene slack
     set tried {}
     while {$slack < $setup_margin} {
-      set path [lindex [find_timing_paths -path_delay max -corner $scene \
-                          -to [get_pins -quiet [string map {[ \\[ ] \\]} $name]]] 0]
+      set path [worst_path_to max $scene $name]
       if {$path eq ""} {
         break
       }
@@ -350,8 +368,11 @@ foreach pass {1 2 3} {
         utl::warn FLW 104 [format "%s: %.1f ps of setup at %s left, no cell to swap" $name $slack $scene]
         break
       }
-      set slack [get_property [lindex [find_timing_paths -path_delay max -corner $scene \
-                  -to [get_pins -quiet [string map {[ \\[ ] \\]} $name]]] 0] slack]
+      set path [worst_path_to max $scene $name]
+      if {$path eq ""} {
+        break
+      }
+      set slack [get_property $path slack]
     }
   }
 }
@@ -378,8 +399,7 @@ set delayed 0
 
 # Input pins on the worst hold path to an endpoint, from the endpoint back.
 proc hold_path_inputs {name scene} {
-  set path [lindex [find_timing_paths -path_delay min -corner $scene \
-                      -to [get_pins -quiet [string map {[ \\[ ] \\]} $name]]] 0]
+  set path [worst_path_to min $scene $name]
   if {$path eq ""} {
     return {}
   }
