@@ -323,6 +323,80 @@ proc path_stages {path} {
   return [lsort -real -decreasing -index 2 $stages]
 }
 
+# Back-to-back buffers
+# A buffer whose only load is another buffer beside it adds a stage where a
+# long wire ends and gives no drive: run N18's load_slew20823 (BUFx6f) at the
+# end of the 115 um wire from u_bank4/lkp_ready fed only rebuffer5423, 0.5 um
+# away, on the paths into the crossbar that missed setup by 1.1 ps. On each
+# path short of setup the first buffer of such a pair goes, and the second
+# takes its input net, which is routed again.
+proc lone_buffer_load {inst} {
+  set block [ord::get_db_block]
+  set output [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+  }] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set load [[lindex $loads 0] getInst]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_} [[$load getMaster] getName]] || [$load isDoNotTouch]} {
+    return ""
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [$load getLocation] x1 y1
+  if {hypot($x1 - $x0, $y1 - $y0) > 3.0 * [$block getDbUnitsPerMicron]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set bypassed 0
+dict for {name figures} [short_endpoints max {ss ss_capture} $setup_margin] {
+  lassign $figures scene slack
+  set path [worst_path_to max $scene $name]
+  if {$path eq ""} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+        || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set load [lone_buffer_load $inst]
+    if {$load eq ""} {
+      continue
+    }
+    set input [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set input_net [$input getNet]
+    set output_net [$load getNet]
+    start_global
+    $load disconnect
+    set buffer_name [$inst getName]
+    odb::dbInst_destroy $inst
+    $load connect $input_net
+    odb::dbNet_destroy $output_net
+    dict unset changed $buffer_name
+    dict set changed [[$load getInst] getName] 1
+    incr bypassed
+    utl::info FLW 129 [format "%s (%.1f ps at %s): %s taken out, %s now takes %s" \
+      $name $slack $scene $buffer_name [[$load getInst] getName] [$input_net getName]]
+    break
+  }
+}
+utl::info FLW 130 "$bypassed buffers that fed a lone buffer beside them taken out"
+
 set swapped 0
 set warned {}
 foreach pass {1 2 3} {
@@ -538,6 +612,6 @@ if {$left} {
 check_supplies 0
 save_stage last
 write_def [stage_file last def]
-puts "last: [dict size $resized] drivers sized, $repeated repeaters, $widened widened wires, $swapped cells swapped, $delayed delay cells added;\
+puts "last: [dict size $resized] drivers sized, $repeated repeaters, $widened widened wires, $bypassed buffers taken out, $swapped cells swapped, $delayed delay cells added;\
   on the old parasitics $before before and [slack_figures] after,\
   [llength [dict keys [slew_violators]]] slew violations left"
