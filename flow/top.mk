@@ -96,11 +96,15 @@ $(TOP_DIR)/eco2/reroute.def: $(TOP_DIR)/eco2/reroute.odb
 	@test -f $@
 
 # Parasitics of a routed DEF from sign-off's extractor; see extract.tcl.
+# The date line is blanked: the rule runs again whenever a new checkout
+# makes the scripts newer, and a dated SPEF then reran every ECO stage
+# that hashes it, for the same layout.
 $(TOP_DIR)/%.rcx.spef: $(TOP_DIR)/%.def flow/lib/extract.tcl $(TOP_BANK_VIEWS)/ktr_bank.lef
 	@echo "ktr_top extraction of $*"
 	@PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' \
 	  DEF=$< SPEF=$@ $(EXTRACTOR) -threads $(TOP_THREADS) -no_splash -exit flow/lib/extract.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@sed -i '/^\*DATE /s/.*/*DATE ""/' $@
 
 # Instance pins within 20 ps of their slew limit on the open timer, which
 # sign-off uses, from a routed DEF and its parasitics (slew_check.tcl).
