@@ -123,3 +123,18 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-27,ktr_top,48,last step on sign-off's extractor (run N17),0.0113,0.000,0.0116,,0,7064,49714,2026-12-27-top-port-skew-test-mux
 2026-12-27,ktr_top,48,whole sign-off run stopped by the memory limit after 2 h 38 min (run N16),0.0026,,0.0118,,,7199,52613,2026-12-27-top-port-skew-test-mux
 2026-12-27,ktr_top,48,"sign-off electrical, slack and clocks (run N17)",0.0114,,0.0118,,,7064,49714,2026-12-27-top-port-skew-test-mux
+2026-12-28,ktr_bank,48,routed (partition E: bist_mode timed),0.0428,0.000,0.0090,,,3532,19548,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,clock tree (run N18),-0.1714,-61.576,-0.0698,,,6715,45006,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,routed and extracted (run N18),-0.0978,-17.910,-0.0607,,,6715,45006,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,ECO round 1 (run N18),-0.0507,-3.063,0.0116,,,6989,48778,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,ECO round 2 (run N18),-0.0022,-0.019,0.0122,,0,7010,49163,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,last step on sign-off's extractor (run N18),-0.0020,,0.0122,,0,7010,49163,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,"sign-off electrical, slack and clocks (run N18)",-0.0011,-0.005,,,,7010,49163,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_bank,48,routed (partition F: lkp_ready at 65%),0.0179,0.000,0.0060,,,3551,19990,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,clock tree (run N19),-0.2437,-234.854,-0.1407,,,6871,45906,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,routed and extracted (run N19),-0.1122,-38.405,-0.1080,,,6871,45906,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,ECO round 1 (run N19),-0.0000,0.000,0.0094,,,7162,51080,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,ECO round 2 (run N19; last step stopped),-0.0063,-0.006,0.0086,,,7293,52847,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,last step on sign-off's extractor (run N18b: buffer pair),0.0021,0.000,0.0122,,0,7010,49162,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_bank,48,whole sign-off run (partition E),0.0434,,0.0091,,0,3532,19548,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,"sign-off electrical and slack (run N18b; clocks not ended)",0.0024,,0.0122,,,7010,49162,2026-12-28-mbist-reset-bist-mode-timing

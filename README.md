@@ -10,68 +10,77 @@ its in-flight commands have drained. The block is built in ASAP7 for
 48 slots and six 256x128 SRAMs each) under one top (`ktr_top`), with
 AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
-![Routed top level, run N17](doc/images/ktr_top_routed.png)
+![Routed top level, run N18b](doc/images/ktr_top_routed.png)
 
 ## Status
 
-**Signed off by the sign-off command: run N13b on partition C** (flow at
-f9d997c). Both levels passed their whole runs: `SIGNOFF PASS ktr_bank: 28
-passed` (partition C) and `SIGNOFF PASS ktr_top: 29 passed` (N13b), with
-setup at SS +10.8 ps and hold at FF +12.4 ps at the top. Two own checks
-miss on that pair: the top's scan wires (5.38% against 5%) and the
-partition's IR drop under the MBIST load (0.78% against 0.7%).
+**Not signed off at the current RTL.** The last pair that passed both
+whole runs, run N13b on partition C (`SIGNOFF PASS ktr_bank: 28 passed`,
+`SIGNOFF PASS ktr_top: 29 passed`, flow at f9d997c), is of the RTL before
+67f4eb8.
 
-**The flow at 9899d3d builds partition D and top run N17**, which are not
-yet signed off as a pair. Partition D (M5 straps every 2.7 um) passed its
-whole run: `SIGNOFF PASS ktr_bank: 28 passed` (setup +57.1 ps, hold
-+4.3 ps). N17 places the south row east to west (scan wires 4.46%), feeds
-the injection gate's clock from earlier in the tree and moves the test
-clock mux to the middle of its sinks, so that the port registers of both
-clocks stand together. On N17 sign-off's `electrical`, `slack` and
-`clocks` pass in an `--only` run (25 of 25, 96 of 96, and every clock item:
-port register skew 24.3 ps in func and 29.0 ps in capture at SS against
-50 ps); its one failed item is the pending row for N15's miss, which the
-run asks to remove and which is removed. Every own check passes on N17.
-The flow at 9899d3d rebuilt N17's ECO and later stages with the same DEF
-and netlist, byte for byte.
+**Current layout: partition E and top run N18b.** Partition E and run N18
+were built from an empty build folder this pass, with the RTL at 67f4eb8
+(MBIST results kept through `rst_n` alone, a TAP start in flight read as
+busy) and `bist_mode` timed in `func` at both levels. N18b is N18 with
+the last ECO step of 07a7551 run again, which takes out one buffer. The
+later flow commits change no result; a build from an empty folder at
+fde152e has not run.
 
-Run N16, between N15 and N17, failed sign-off's `electrical` on one port
-buffer that the ECO removed (now kept), and its whole run was stopped by
-the machine's memory limit with `clocks` not reached. The next step is
-`make signoff` from a clean checkout, which has not yet run end to end
-(about five and a half hours on 15 cores, with nothing beside it).
+Partition E passed its whole run: `SIGNOFF PASS ktr_bank: 27 passed`
+(setup +43.4 ps at SS, hold +9.1 ps at FF, 19.7 mW).
+
+On N18, sign-off's `slack` failed by 1.1 ps at SS in func, capture and
+mbist, on ten paths from `u_bank4/lkp_ready` into the crossbar's lookup
+registers (TNS 4.8 ps), and `electrical` and `clocks` passed. In an
+`--only` run of the other checks on N18, lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, lvs,
+drc, grid, parasitics, corners, macros and power passed; routing, ir,
+levels and record had not ended when this was written.
+
+On N18b, `--only electrical,slack,clocks` passes `electrical` (25 of 25)
+and `slack` (96 of 96): setup at SS +2.4 ps in func and mbist and +3.0 ps
+in capture, hold at FF +12.2 ps, worst slew 295.5 ps against 320 ps. Its
+`clocks` check had not ended when this was written. The own checks pass
+on N18b: scan shift on both levels, stats, the four-state reset check on
+the RTL and the routed netlists, and MBIST through the TAP.
+
+Run N19 (partition F with `lkp_ready` at 65%) came out worse and was not
+kept. The next step is one whole run of each level on N18b and partition
+E, through `make signoff`.
 
 The figures come from the runs recorded in `runs/` (this pass: the record
-of runs N16 and N17; before it, the record of the whole run on N13b,
-partition D and run N15); the run table is `runs/runs.csv`, and
-sign-off's own figures of the whole run on N13b are in
-`runs/signoff.csv`. RTL is frozen (section below).
+of partition E and runs N18, N18b and N19; before it, the records of runs
+N16 and N17 and of the whole run on N13b); the run table is
+`runs/runs.csv`, and sign-off's own figures are in `runs/signoff.csv`
+(partition E's whole run; the top's are still those of N13b). RTL changed
+after freeze at 67f4eb8 (section below).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition), 16 of 16 (top) | whole runs C and N13b |
+| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition E), 16 of 16 (top, N18) | whole run E, `--only` run on N18 |
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
-| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition 98.8%, 98.1% | whole runs C and N13b |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition 30 of 30, 20 of 20 | whole runs N13b and C |
+| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0% (N18); partition as in its whole run E | whole run E, `--only` run on N18 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20 (N18); partition passes (whole run E) | whole run E, `--only` run on N18 |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
-| Partition size | about 22,000 instances | 14,723 at synthesis; 19,241 placed (C), 19,472 (D) | whole run C, flow on D |
-| Top size | about 19,000 own instances | 29,425 at synthesis, 50,453 placed (N13b); 29,163 and 49,714 (N17) | whole run N13b, flow on N17 |
-| Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +75.6 ps, hold +10.3 ps (C); setup +57.1 ps, hold +4.3 ps (D) | whole runs C and D |
-| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` and `electrical` pass: setup at SS +10.8 ps, hold at FF +12.4 ps (N13b); setup at SS +11.4 ps (func, mbist) and +12.1 ps (capture), hold at FF +11.8 ps, worst slew 299.9 ps against 320 ps (N17) | whole run N13b; `--only electrical,slack,clocks` on N17 |
-| Port register skew | within 50 ps of the mean, every mode and corner | 40.9 ps (N13b); 72.0 ps in func, 85.6 ps in capture at SS (N15): miss; **24.3 ps in func, 29.0 ps in capture at SS**, at most 22.2 ps at TT and 19.0 ps at FF (N17) | whole run N13b; `--only` runs on N15 and N17 |
-| Flat timing (own check) | as above | met in every mode and corner, failing 0: on N13 setup at SS +4.3 ps, hold at FF +10.2 ps; on N17 setup at SS +11.3 ps (func), +12.0 ps (capture), hold at FF +9.5 ps (a scan path inside each partition) | `make flat-timing` on the SPEF of whole run N13 and of the `--only` run on N17 |
-| SLVT share | at most 28% | partition 3.7% (C), 4.8% (D); top 16.9% (N13b), 13.1% (N17) | own check `stats-*` |
-| Hold buffers | under 10% of cell area | partition 4.67% (C), 5.13% (D); top 3.99% (N13b), 3.88% (N17) | own check `stats-*` |
-| Partition IR drop | at most 0.7% under both loads | MBIST 0.78% on C: miss; **0.353%** on D (57.8 mW); workload 0.40% on C (19.5 mW), 0.19% on D (19.6 mW, whole run) | `make ir-mbist-bank`, `make ir-bank`, whole run D |
-| Top IR drop | at most 1.7% under both loads | workload 0.46% VDD, 0.41% VSS (N13b, 171.8 mW); MBIST 0.54% VDD, 0.58% VSS (N17, 469.7 mW) | whole run N13b, `make ir-mbist-top` on N17 |
-| Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844, each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on D (1,864 shifts) and on N17 (17,098 shifts), no mismatch | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 4.49% (C), 4.59% (D); top 5.38% (N13b): miss; **4.46%** (N17) | own check `stats-*` |
-| MBIST through the TAP | all 48 macros pass | pass on N17's netlist | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL and on the routed netlists of D and N17 (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | C, D and N13b: `drc`, `lvs` and `routing` pass in the whole runs; N16: `drc` and `lvs` pass (stopped whole run); not yet run on N17 | whole runs |
-| Die | derived at RTL freeze | 844.88 x 319.95 um (0.270 mm2), proposed | specification, section 11.2 |
+| Partition size | about 22,000 instances | 14,863 at synthesis; 19,548 placed (E) | whole run E |
+| Top size | about 19,000 own instances | 29,394 at synthesis, 49,162 placed (N18b) | flow on N18b |
+| Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +43.4 ps (func, the `bist_mode` paths), +74.7 ps (capture, mbist), hold +9.1 ps (E) | whole run E |
+| Top timing | no negative slack, every mode, SS and FF | **setup at SS -1.1 ps in func, capture and mbist (N18): miss**, hold at FF +12.2 ps; **N18b: setup at SS +2.4 ps (func, mbist), +3.0 ps (capture), hold at FF +12.2 ps**, worst slew 295.5 ps against 320 ps | `--only electrical,slack,clocks` on N18 and N18b |
+| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes on N18 (20 of 20 items) | `--only` run on N18 |
+| Flat timing (own check) | as above | not run on N18 or N18b; last met on N17 (setup at SS +11.3 ps, hold at FF +9.5 ps) | `make flat-timing` |
+| SLVT share | at most 28% | partition 4.1% (E); top 21.6% (N18b) | own check `stats-*` |
+| Hold buffers | under 10% of cell area | partition 5.27% (E); top 2.86% (N18b) | own check `stats-*` |
+| Partition IR drop | at most 0.7% under both loads | workload passes in whole run E (19.7 mW); MBIST 0.294% (58.2 mW, E) | whole run E, `make ir-mbist-bank` |
+| Top IR drop | at most 1.7% under both loads | not yet run on N18 or N18b; last on N17: MBIST 0.54% VDD, 0.58% VSS (469.7 mW) | `make ir-mbist-top`, whole run |
+| Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844 (E, N18b), each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
+| Scan shift simulation | all 16 chains | pass on E and on N18b, no mismatch | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 4.39% (E); top 4.37% (N18b) | own check `stats-*` |
+| MBIST through the TAP | all 48 macros pass | pass on N18b's netlist (done 3,600 cycles after the start) | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL at 67f4eb8 and on the routed netlists of E and N18b (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | E: `drc`, `lvs` and `routing` pass in its whole run; N18: `drc`, `lvs` and `grid` pass in an `--only` run (544 of the 2,720 windows); `routing` not ended | whole run E, `--only` run on N18 |
+| Die | derived at RTL freeze | 845.64 x 319.95 um (0.271 mm2), from partition E's width | routed DEF of N18 |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
 instances a partition and its 2:1 core at 56% was shorter than the 84 um
@@ -80,25 +89,42 @@ SRAM macros.
 
 ### RTL freeze
 
-The RTL is frozen at 39f3215 and has not changed since. Line and branch
-coverage is checked in CI. From here an RTL change needs a reason from a
-report, a review or a failing test, and the record that gives it.
+The RTL was frozen at 39f3215. It changed once after freeze, at 67f4eb8,
+in the top's BIST controller and TAP, for two faults that the interface
+specification, sections 7 to 9, shows: `rst_n` alone lost a finished
+MBIST run's results and could set BIST_STATUS bit 5, and a TAP capture
+right after a TAP start showed the previous run. The record of partition E
+and runs N18, N18b and N19 gives the reasons, the failing testbench runs
+before the change and the passing ones after it. Line and branch coverage
+is checked in CI. Any further RTL change needs a reason from a report, a
+review or a failing test, and the record that gives it.
 
 ### Open work
 
-- A whole sign-off run on N17 (paired with partition D), through
-  `make signoff` from a clean checkout, which has never run end to end
-  (about five and a half hours on 15 cores, with nothing beside it: the
-  top's whole run needs most of the machine's memory). DRC, LVS, routing,
-  IR under the workload, crossings and the rest have not run on N17; on
-  N16, whose layout differs in the clock tree and the ECO, `drc`, `lvs`,
-  `grid`, `crossings` and `power` passed before its run was stopped.
+- Top setup on N18: 1.1 ps short at SS on ten paths from
+  `u_bank4/lkp_ready` into `u_xbar.lkp_nsid` and `lkp_slot`. The signal
+  travels about 530 um from the west end of the north row to the crossbar
+  at the die's centre, through the round-robin arbiter, and every cell on
+  it is SLVT. N18b takes out a buffer pair at the end of the wire from the
+  partition pin (last step, on sign-off's extraction: -2.0 ps to +2.1 ps).
+- One whole sign-off run of each level on N18b and partition E, through
+  `make signoff`, which has not yet run end to end from a clean checkout
+  (about five and a half hours on 15 cores, with nothing beside the top's
+  whole run, which needs most of the machine's memory). The top's hand-off
+  views (LEF, Liberty at SS, TT and FF, SPEF) were built on N18 and `make
+  handoff` finds all 25 views; IR drop, flat timing and the top's MBIST
+  load have not run on N18 or N18b.
+- The top places against the partition's placed views, so any change of
+  the partition's constraints reshapes the whole top: N19, with a 65%
+  budget on `lkp_ready`, came out 150 ps deeper in its clock tree and left
+  82 slew violations on hold delay cells at the `rsp` ports.
 - The flow's timer reads wire slew on resistive nets far below the open
   timer that sign-off uses. The last ECO step checks slew with the open
   timer, and widens a wire that crosses the partitions, where no row stands
-  for a repeater.
+  for a repeater; it does not size a delay cell over its slew limit.
 - The hold constraints of partition D's timing views at its inputs grew by
-  up to 29.5 ps at FF against partition C's; the cause was not traced.
+  up to 29.5 ps at FF against partition C's; the cause was not traced, and
+  neither database remains.
 
 ## Documents
 
@@ -136,12 +162,15 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's known answers, the sign-off command on the
 RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the macro model's
 read check on its failing case, the partition's flow through
-global placement with its constraint, macro and supply checks and an
-equivalence proof of that netlist against the RTL, both levels placed with
-`signoff run --early` on each, and the floorplan and scan checks with their
-own failing case.
+global placement with its constraint, `bist_mode`, macro and supply checks
+and an equivalence proof of that netlist against the RTL, the timed-input
+check on its failing case, both levels placed with `signoff run --early` on
+each, the floorplan and scan checks with their own failing case, and the
+hand-off check on its failing case.
 
 Other targets: `make place-bank views-bank place-top` (placed levels),
+`make views-top` and `make spef-top` (the top's abstract, timing models
+and SPEF), `make handoff` (every hand-off view present and not empty),
 `make signoff` (both levels from the RTL to GDS, the whole sign-off runs
 and the own checks), `make route-top gds-top` and the partition's
 `make views-bank-corners gds-bank` (single levels), `make ir-bank`,
