@@ -139,11 +139,11 @@ again and no marker. Sign-off on N18b, ``--only electrical,slack,clocks
 
    PASS  electrical   25 of 25 items passed
    PASS  slack        96 of 96 items passed
+   PASS  clocks       38 of 38 items passed
 
 with setup at SS +2.4 ps in func and mbist and +3.0 ps in capture, hold at
 FF +12.2 ps in every mode, and the worst slew 295.5 ps against 320 ps at
-``rebuffer34700/A``. Its ``clocks`` check had not ended when this record
-was written.
+``rebuffer34700/A``.
 
 The own checks pass on N18b: scan shift through all 16 chains of both
 levels (1,864 and 17,098 shifts, no mismatch), stats (SLVT 21.6%, hold

@@ -137,4 +137,4 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-28,ktr_top,48,ECO round 2 (run N19; last step stopped),-0.0063,-0.006,0.0086,,,7293,52847,2026-12-28-mbist-reset-bist-mode-timing
 2026-12-28,ktr_top,48,last step on sign-off's extractor (run N18b: buffer pair),0.0021,0.000,0.0122,,0,7010,49162,2026-12-28-mbist-reset-bist-mode-timing
 2026-12-28,ktr_bank,48,whole sign-off run (partition E),0.0434,,0.0091,,0,3532,19548,2026-12-28-mbist-reset-bist-mode-timing
-2026-12-28,ktr_top,48,"sign-off electrical and slack (run N18b; clocks not ended)",0.0024,,0.0122,,,7010,49162,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_top,48,"sign-off electrical, slack and clocks (run N18b)",0.0024,,0.0122,,,7010,49162,2026-12-28-mbist-reset-bist-mode-timing

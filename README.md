@@ -40,8 +40,8 @@ levels and record had not ended when this was written.
 
 On N18b, `--only electrical,slack,clocks` passes `electrical` (25 of 25)
 and `slack` (96 of 96): setup at SS +2.4 ps in func and mbist and +3.0 ps
-in capture, hold at FF +12.2 ps, worst slew 295.5 ps against 320 ps. Its
-`clocks` check had not ended when this was written. The own checks pass
+in capture, hold at FF +12.2 ps, worst slew 295.5 ps against 320 ps, and
+`clocks` (38 of 38 items, port register skew among them). The own checks pass
 on N18b: scan shift on both levels, stats, the four-state reset check on
 the RTL and the routed netlists, and MBIST through the TAP.
 
@@ -68,7 +68,7 @@ after freeze at 67f4eb8 (section below).
 | Top size | about 19,000 own instances | 29,394 at synthesis, 49,162 placed (N18b) | flow on N18b |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +43.4 ps (func, the `bist_mode` paths), +74.7 ps (capture, mbist), hold +9.1 ps (E) | whole run E |
 | Top timing | no negative slack, every mode, SS and FF | **setup at SS -1.1 ps in func, capture and mbist (N18): miss**, hold at FF +12.2 ps; **N18b: setup at SS +2.4 ps (func, mbist), +3.0 ps (capture), hold at FF +12.2 ps**, worst slew 295.5 ps against 320 ps | `--only electrical,slack,clocks` on N18 and N18b |
-| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes on N18 (20 of 20 items) | `--only` run on N18 |
+| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes on N18 (20 of 20 items) and N18b (38 of 38) | `--only` runs on N18 and N18b |
 | Flat timing (own check) | as above | not run on N18 or N18b; last met on N17 (setup at SS +11.3 ps, hold at FF +9.5 ps) | `make flat-timing` |
 | SLVT share | at most 28% | partition 4.1% (E); top 21.6% (N18b) | own check `stats-*` |
 | Hold buffers | under 10% of cell area | partition 5.27% (E); top 2.86% (N18b) | own check `stats-*` |
