@@ -188,17 +188,73 @@ flow and ended at +10.2 ps of setup, with 82 slew violations on the delay
 cells that it does not size. N19 was not kept, and c951490 is reverted
 (6176ef6).
 
-5. Unchecked and open
+5. Whole run of the top on N18b
+===============================
+
+The top had its whole run on N18b with partition E (``signoff run
+signoff/ktr_top.toml -j 12 --record``, 3 hours 50 minutes; the machine
+showed 18 to 22 GB in use whenever it was read). Nothing else ran beside
+it but flat timing, below, in its last half hour::
+
+   SIGNOFF PASS ktr_top: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+Its figures, from the run's report:
+
+* slack: setup at SS +2.42 ps in func and mbist and +3.02 ps in capture
+  (``inj_data[4]`` to ``u_inject.frame_wrapped[4]``), hold at FF
+  +12.2 ps in every mode (a scan path inside ``u_keyexp``); shift setup 0
+  at the lockup latches.
+* electrical: worst slew 295.5 ps against 320 ps at ``rebuffer34700/A``.
+* ir, under the workload: 0.382% on VDD and 0.409% on VSS (limit 1.7%),
+  173.2 mW at TT, each partition counted with its own 19.71 mW.
+* routing: no open, short or rule violation on 52,014 signal nets. drc:
+  clean on 544 of the die's 2,720 windows, which the run draws.
+  lvs: 7 of 7.
+* bench 16 of 16, coverage 98.9% of lines and 99.0% of branches, mutants
+  30 of 30 and 20 of 20, gatesim 22 of 22, crossings 13 of 13, clocks
+  38 of 38.
+
+The run renewed the top's rows of ``runs/signoff.csv``. Partition E's
+whole run (section 3) and this one are the pair that signs off the RTL at
+67f4eb8.
+
+After it, on the same layout:
+
+* Flat timing (``make flat-timing``, each mode at SS and FF on the
+  run's extraction, about 22 s and 2.9 GB each): no failing endpoint.
+  Setup at SS +2.1 ps in func and mbist, +2.7 ps in capture; the worst
+  path across a partition edge is ``u_bank4/lkp_ready`` to
+  ``u_xbar.lkp_slot[25]`` at +6.7 ps. Hold at FF +10.1 ps, inside the
+  partitions, and +37.4 ps across an edge.
+* The top's final SPEF was extracted again on N18b (``make spef-top``),
+  the chain definitions traced again (16 chains, 2,843 to 2,844 flops),
+  and the views written, one corner a session (``make views-top``). The
+  models' own worst slack, on the flow's timer: setup 8.8, 99.0 and
+  146.5 ps, hold 7.3, 11.0 and 7.1 ps at SS, TT and FF. ``make handoff``
+  finds all 25 views.
+
+These steps ran with make's ``-o`` on the routed databases of both
+levels and on the partition's views, so that make could not rebuild the
+layout that had just signed off: N18b's build folder was made at 07a7551,
+before the extraction rule blanked the SPEF's date line (fde152e), so a
+routed stage extracted again by its file dates would hand the ECO stages
+a changed SPEF.
+
+6. Unchecked and open
 =====================
 
-* No whole run of the top on N18 or N18b. The top's IR drop under either
-  load and flat timing were not run on either.
-* The top's ``record`` figures in ``runs/signoff.csv`` are still N13b's;
-  the next whole run renews them with ``--record``.
-* A copy of N18's build folder in a new checkout extracted every routed
-  stage again, because the rule runs by file dates, and the new SPEF
-  differed in its ``*DATE`` line only, which reran the first ECO round.
-  fde152e blanks that line; the builds of this pass still hold dated SPEFs.
+* No build from an empty folder at the commit that these figures come
+  from: partition E and N18 were built from an empty folder earlier in
+  this pass, and N18b is N18 with the last step of 07a7551 run again. ``make signoff`` has not run
+  end to end in one call.
+* The builds of this pass still hold dated SPEFs of their routed stages
+  (see section 5).
+* The top's views leave ``set_driving_cell`` out by renaming the command
+  while the functional constraints are read; the partition has view
+  constraints of its own for this. A view SDC of the top would change
+  ``constraints/ktr_top_common.tcl``, which every top stage hashes, so it
+  waits for the next layout.
 * The new checks ran on a 24-slot configuration only once, in a
   throwaway copy of the RTL; nothing in the project runs that
   configuration.

@@ -14,62 +14,50 @@ AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
 ## Status
 
-**Not signed off at the current RTL.** The last pair that passed both
-whole runs, run N13b on partition C (`SIGNOFF PASS ktr_bank: 28 passed`,
-`SIGNOFF PASS ktr_top: 29 passed`, flow at f9d997c), is of the RTL before
-67f4eb8.
+**Signed off at the current RTL (67f4eb8): partition E and top run N18b.**
+Both whole runs pass:
 
-**Current layout: partition E and top run N18b.** Partition E and run N18
-were built from an empty build folder this pass, with the RTL at 67f4eb8
-(MBIST results kept through `rst_n` alone, a TAP start in flight read as
-busy) and `bist_mode` timed in `func` at both levels. N18b is N18 with
-the last ECO step of 07a7551 run again, which takes out one buffer. The
-later flow commits change no result; a build from an empty folder at
-fde152e has not run.
+    SIGNOFF PASS ktr_bank: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+    SIGNOFF PASS ktr_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
 
-Partition E passed its whole run: `SIGNOFF PASS ktr_bank: 27 passed`
-(setup +43.4 ps at SS, hold +9.1 ps at FF, 19.7 mW).
+Partition E and run N18 were built from an empty build folder, with the
+RTL at 67f4eb8 (MBIST results kept through `rst_n` alone, a TAP start in
+flight read as busy) and `bist_mode` timed in `func` at both levels. N18b
+is N18 with the last ECO step of 07a7551 run again, which takes out one
+buffer. The later flow commits change no result; a build from an empty
+folder at the current commit has not run, and `make signoff` has not run
+end to end in one call.
 
-On N18, sign-off's `slack` failed by 1.1 ps at SS in func, capture and
-mbist, on ten paths from `u_bank4/lkp_ready` into the crossbar's lookup
-registers (TNS 4.8 ps), and `electrical` and `clocks` passed. In an
-`--only` run of the other checks on N18, lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, placement, lvs,
-drc, grid, parasitics, corners, macros and power passed; routing, ir,
-levels and record had not ended when this was written.
-
-On N18b, `--only electrical,slack,clocks` passes `electrical` (25 of 25)
-and `slack` (96 of 96): setup at SS +2.4 ps in func and mbist and +3.0 ps
-in capture, hold at FF +12.2 ps, worst slew 295.5 ps against 320 ps, and
-`clocks` (38 of 38 items, port register skew among them). The own checks pass
-on N18b: scan shift on both levels, stats, the four-state reset check on
-the RTL and the routed netlists, and MBIST through the TAP.
-
-Run N19 (partition F with `lkp_ready` at 65%) came out worse and was not
-kept. The next step is one whole run of each level on N18b and partition
-E, through `make signoff`.
+The top's whole run on N18b took 3 hours 50 minutes on 12 cores. After it,
+on the same layout, flat timing passes in every mode at SS and FF, the
+top's SPEF, chain definitions and views (LEF; Liberty at SS, TT and FF)
+were built again, and `make handoff` finds all 25 views. The own checks
+pass on N18b: scan shift on both levels, stats, the four-state reset check
+on the RTL and the routed netlists, and MBIST through the TAP.
 
 The figures come from the runs recorded in `runs/` (this pass: the record
-of partition E and runs N18, N18b and N19; before it, the records of runs
-N16 and N17 and of the whole run on N13b); the run table is
-`runs/runs.csv`, and sign-off's own figures are in `runs/signoff.csv`
-(partition E's whole run; the top's are still those of N13b). RTL changed
-after freeze at 67f4eb8 (section below).
+of partition E and runs N18, N18b and N19); the run table is
+`runs/runs.csv`, and sign-off's own figures of both whole runs are in
+`runs/signoff.csv`. RTL changed after freeze at 67f4eb8 (section below).
+The top's whole run ran at 094c9a3 and the partition's just before ed27c61,
+which records its figures. The routed picture is of N18b.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition E), 16 of 16 (top, N18) | whole run E, `--only` run on N18 |
+| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition E), 16 of 16 (top) | whole runs E and N18b |
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
-| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0% (N18); partition as in its whole run E | whole run E, `--only` run on N18 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20 (N18); partition passes (whole run E) | whole run E, `--only` run on N18 |
+| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition passes | whole runs E and N18b |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition passes | whole runs E and N18b |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,863 at synthesis; 19,548 placed (E) | whole run E |
-| Top size | about 19,000 own instances | 29,394 at synthesis, 49,162 placed (N18b) | flow on N18b |
+| Top size | about 19,000 own instances | 29,386 at synthesis, 49,162 placed (N18b) | whole run N18b, flow on N18b |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +43.4 ps (func, the `bist_mode` paths), +74.7 ps (capture, mbist), hold +9.1 ps (E) | whole run E |
-| Top timing | no negative slack, every mode, SS and FF | **setup at SS -1.1 ps in func, capture and mbist (N18): miss**, hold at FF +12.2 ps; **N18b: setup at SS +2.4 ps (func, mbist), +3.0 ps (capture), hold at FF +12.2 ps**, worst slew 295.5 ps against 320 ps | `--only electrical,slack,clocks` on N18 and N18b |
-| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes on N18 (20 of 20 items) and N18b (38 of 38) | `--only` runs on N18 and N18b |
-| Flat timing (own check) | as above | not run on N18 or N18b; last met on N17 (setup at SS +11.3 ps, hold at FF +9.5 ps) | `make flat-timing` |
+| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup at SS +2.4 ps (func, mbist), +3.0 ps (capture), hold at FF +12.2 ps; worst slew 295.5 ps against 320 ps (N18b) | whole run N18b |
+| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes, 38 of 38 items (N18b) | whole run N18b |
+| Flat timing (own check) | as above | no failing endpoint: setup at SS +2.1 ps (func, mbist), +2.7 ps (capture), hold at FF +10.1 ps (N18b) | `make flat-timing` on N18b |
 | SLVT share | at most 28% | partition 4.1% (E); top 21.6% (N18b) | own check `stats-*` |
 | Hold buffers | under 10% of cell area | partition 5.27% (E); top 2.86% (N18b) | own check `stats-*` |
 | Partition IR drop | at most 0.7% under both loads | workload passes in whole run E (19.7 mW); MBIST 0.294% (58.2 mW, E) | whole run E, `make ir-mbist-bank` |
@@ -79,8 +67,8 @@ after freeze at 67f4eb8 (section below).
 | Scan wire share | at most 5% | partition 4.39% (E); top 4.37% (N18b) | own check `stats-*` |
 | MBIST through the TAP | all 48 macros pass | pass on N18b's netlist (done 3,600 cycles after the start) | own check `mbist-gate` |
 | Four-state reset | no unknown control output | pass on the RTL at 67f4eb8 and on the routed netlists of E and N18b (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | E: `drc`, `lvs` and `routing` pass in its whole run; N18: `drc`, `lvs` and `grid` pass in an `--only` run (544 of the 2,720 windows); `routing` not ended | whole run E, `--only` run on N18 |
-| Die | derived at RTL freeze | 845.64 x 319.95 um (0.271 mm2), from partition E's width | routed DEF of N18 |
+| DRC and LVS | clean | `drc`, `lvs` and `routing` pass at both levels; the top's `drc` ran on 544 of the die's 2,720 windows, which it draws | whole runs E and N18b |
+| Die | derived at RTL freeze | 845.64 x 319.95 um (0.271 mm2), from partition E's width | routed DEF of N18b |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
 instances a partition and its 2:1 core at 56% was shorter than the 84 um
@@ -101,19 +89,20 @@ review or a failing test, and the record that gives it.
 
 ### Open work
 
-- Top setup on N18: 1.1 ps short at SS on ten paths from
-  `u_bank4/lkp_ready` into `u_xbar.lkp_nsid` and `lkp_slot`. The signal
-  travels about 530 um from the west end of the north row to the crossbar
-  at the die's centre, through the round-robin arbiter, and every cell on
-  it is SLVT. N18b takes out a buffer pair at the end of the wire from the
-  partition pin (last step, on sign-off's extraction: -2.0 ps to +2.1 ps).
-- One whole sign-off run of each level on N18b and partition E, through
-  `make signoff`, which has not yet run end to end from a clean checkout
-  (about five and a half hours on 15 cores, with nothing beside the top's
-  whole run, which needs most of the machine's memory). The top's hand-off
-  views (LEF, Liberty at SS, TT and FF, SPEF) were built on N18 and `make
-  handoff` finds all 25 views; IR drop, flat timing and the top's MBIST
-  load have not run on N18 or N18b.
+- A build from an empty folder at the current commit, and one call of
+  `make signoff` end to end (about five and a half hours on 15 cores; the
+  top's whole run needs most of the machine's memory, so nothing heavy
+  runs beside it). The steps of `make signoff` have each run on E and
+  N18b, the whole runs by `signoff run` directly.
+- The top's setup margin is small: +2.4 ps at SS on the paths from
+  `inj_data[4]`, and +6.7 ps on flat timing from `u_bank4/lkp_ready`,
+  which travels about 530 um from the west end of the north row to the
+  crossbar at the die's centre through the round-robin arbiter, every cell
+  on it SLVT.
+- The top's views leave `set_driving_cell` out by renaming the command
+  while the functional constraints are read, where the partition has view
+  constraints of its own; a view SDC of the top would change a file that
+  every top stage hashes, so it waits for the next layout.
 - The top places against the partition's placed views, so any change of
   the partition's constraints reshapes the whole top: N19, with a 65%
   budget on `lkp_ready`, came out 150 ps deeper in its clock tree and left
