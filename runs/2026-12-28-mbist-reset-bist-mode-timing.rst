@@ -233,6 +233,10 @@ After it, on the same layout:
   models' own worst slack, on the flow's timer: setup 8.8, 99.0 and
   146.5 ps, hold 7.3, 11.0 and 7.1 ps at SS, TT and FF. ``make handoff``
   finds all 25 views.
+* IR drop under the MBIST load (``make ir-mbist-top``, ``-j 8``, 50
+  minutes, with partition E's MBIST run of 58.16 mW each): 0.515% on VDD
+  and 0.520% on VSS (limit 1.7%), 472.9 mW, of which 465.3 mW in the
+  partitions.
 
 These steps ran with make's ``-o`` on the routed databases of both
 levels and on the partition's views, so that make could not rebuild the

@@ -35,7 +35,8 @@ on the same layout, flat timing passes in every mode at SS and FF, the
 top's SPEF, chain definitions and views (LEF; Liberty at SS, TT and FF)
 were built again, and `make handoff` finds all 25 views. The own checks
 pass on N18b: scan shift on both levels, stats, the four-state reset check
-on the RTL and the routed netlists, and MBIST through the TAP.
+on the RTL and the routed netlists, MBIST through the TAP, and the top's IR
+drop under the MBIST load.
 
 The figures come from the runs recorded in `runs/` (this pass: the record
 of partition E and runs N18, N18b and N19); the run table is
@@ -61,7 +62,7 @@ which records its figures. The routed picture is of N18b.
 | SLVT share | at most 28% | partition 4.1% (E); top 21.6% (N18b) | own check `stats-*` |
 | Hold buffers | under 10% of cell area | partition 5.27% (E); top 2.86% (N18b) | own check `stats-*` |
 | Partition IR drop | at most 0.7% under both loads | workload passes in whole run E (19.7 mW); MBIST 0.294% (58.2 mW, E) | whole run E, `make ir-mbist-bank` |
-| Top IR drop | at most 1.7% under both loads | not yet run on N18 or N18b; last on N17: MBIST 0.54% VDD, 0.58% VSS (469.7 mW) | `make ir-mbist-top`, whole run |
+| Top IR drop | at most 1.7% under both loads | workload 0.38% VDD, 0.41% VSS (173.2 mW); MBIST 0.52% VDD, 0.52% VSS (472.9 mW) (N18b) | whole run N18b, `make ir-mbist-top` |
 | Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844 (E, N18b), each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
 | Scan shift simulation | all 16 chains | pass on E and on N18b, no mismatch | own check `scan-sim-*` |
 | Scan wire share | at most 5% | partition 4.39% (E); top 4.37% (N18b) | own check `stats-*` |
