@@ -61,7 +61,8 @@ clock stopped has no effect until the clock starts. At power-up, ``trst_n``
 must be low until the supply is stable, which keeps the TAP in
 Test-Logic-Reset with no MBIST start. ``rst_n`` and ``axi_aresetn`` must be
 asserted together at power-up, each for its minimum length, because only
-both together clear the MBIST results. They may then be released in any
+both together (as the interface specification, section 9, counts it) clear
+the MBIST results. They may then be released in any
 order, and either may later be asserted alone while the
 other domain keeps running. The effect of each reset alone is given in the
 interface specification, section 9. After a release, the first transfer is

@@ -398,7 +398,15 @@ Reset             Minimum      Effect when asserted alone
 
 The results of a finished MBIST run are kept through ``rst_n`` alone and, in
 the TAP, through ``axi_aresetn`` alone. ``rst_n`` and ``axi_aresetn``
-asserted together, as at power-up, clear them.
+asserted together, as at power-up, clear them. The two count as together
+when their synchronized copies are low at one ``clk`` edge: the first
+``clk`` edge after ``rst_n`` falls comes no later than the third ``aclk``
+edge after ``axi_aresetn`` rises, and the first ``aclk`` edge after
+``axi_aresetn`` falls comes no later than the first ``clk`` edge after
+``rst_n`` rises. A reset pin that changes close to a clock edge may be
+taken at the next edge instead. Neither reset sets BIST_STATUS bit 5,
+whatever the time between them: it is set only by a start rejected once the
+register file has left reset.
 
 The first transfer after a reset ends is accepted on the first edge of the
 port's clock at which its ready is high, within 6 cycles of ``rst_n``
