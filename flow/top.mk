@@ -69,6 +69,15 @@ $(TOP_DIR)/eco2/reroute.odb: MARKERS = $(TOP_DIR)/eco2/eco.drc.rpt
 # of new and sized cells are routed again.
 $(eval $(call top_late_stage,last,flow/ktr_top/last.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef $(TOP_DIR)/eco2/reroute.slew.txt))
 
+# The RTL change after layout patched into the last ECO step's database
+# (rtl_eco.tcl). It is off the default path: a layout built from the
+# changed RTL needs no patch. The signed-off top is the layout built from
+# the RTL before the change with this stage and finish run on it, as
+# TOP_FINISH_FROM=$(TOP_DIR)/eco3/rtl_eco.odb gives.
+$(eval $(call top_late_stage,rtl_eco,flow/ktr_top/rtl_eco.tcl,eco3,$(TOP_DIR)/eco2/last.odb,))
+
+rtl-eco-top: $(TOP_DIR)/eco3/rtl_eco.odb
+
 # Fill goes on the database of the last ECO step, or on the routed one
 # where no ECO ran.
 TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/last.odb
@@ -78,7 +87,7 @@ $(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_
 # The layout tool takes the thread count from THREADS.
 $(TOP_DIR)/cts/cts.odb $(TOP_DIR)/route/route.odb $(TOP_DIR)/eco/eco.odb \
   $(TOP_DIR)/eco2/eco.odb $(TOP_DIR)/eco2/reroute.odb $(TOP_DIR)/eco2/last.odb \
-  $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
+  $(TOP_DIR)/eco3/rtl_eco.odb $(TOP_DIR)/final/ktr_top.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/final/ktr_top.def: $(TOP_DIR)/final/ktr_top.odb
 	@test -f $@
@@ -271,4 +280,4 @@ boundary-top:
 	  > /dev/null || { tail -5 $(TOP_DIR)/final/boundary.log; exit 1; }
 	@cat $(TOP_DIR)/final/boundary.rpt
 
-.PHONY: cts-top route-top eco-top finish-top gds-top views-top views-top-placed spef-top scan-views signoff-top ir-top ir-mbist-top boundary-top
+.PHONY: cts-top route-top eco-top rtl-eco-top finish-top gds-top views-top views-top-placed spef-top scan-views signoff-top ir-top ir-mbist-top boundary-top
