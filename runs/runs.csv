@@ -140,3 +140,7 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-28,ktr_top,48,"sign-off electrical, slack and clocks (run N18b)",0.0024,,0.0122,,,7010,49162,2026-12-28-mbist-reset-bist-mode-timing
 2026-12-28,ktr_top,48,whole sign-off run (run N18b),0.0024,,0.0122,,0,7010,49162,2026-12-28-mbist-reset-bist-mode-timing
 2026-12-28,ktr_top,48,flat timing (run N18b),0.0021,0.000,0.0101,,,7010,49162,2026-12-28-mbist-reset-bist-mode-timing
+2026-12-28,ktr_bank,48,whole sign-off run (partition E; RTL fe516ba),0.0434,,0.0091,,0,3532,19548,2026-12-28-bist-toggle-reset-eco
+2026-12-28,ktr_top,48,functional ECO and fill (run N18c; flow's extraction),-0.0087,-0.024,0.0124,,0,7011,49164,2026-12-28-bist-toggle-reset-eco
+2026-12-28,ktr_top,48,whole sign-off run (run N18c),0.0024,,0.0122,,0,7011,49164,2026-12-28-bist-toggle-reset-eco
+2026-12-28,ktr_top,48,flat timing (run N18c),0.0021,0.000,0.0101,,,7011,49164,2026-12-28-bist-toggle-reset-eco

@@ -10,66 +10,74 @@ its in-flight commands have drained. The block is built in ASAP7 for
 48 slots and six 256x128 SRAMs each) under one top (`ktr_top`), with
 AXI4-Lite control, an IEEE 1149.1 TAP, full scan and at-speed MBIST.
 
-![Routed top level, run N18b](doc/images/ktr_top_routed.png)
+![Routed top level, run N18c](doc/images/ktr_top_routed.png)
 
 ## Status
 
-**Signed off at the current RTL (67f4eb8): partition E and top run N18b.**
+**Signed off at the current RTL (fe516ba): partition E and top run N18c.**
 Both whole runs pass:
 
     SIGNOFF PASS ktr_bank: 27 passed; not applicable: frozen, antenna,
     rebuilt, levels, goals, faults, record
-    SIGNOFF PASS ktr_top: 29 passed; not applicable: frozen, antenna,
-    rebuilt, faults, record
+    SIGNOFF PASS ktr_top: 30 passed; not applicable: antenna, rebuilt,
+    faults, record
 
-Partition E and run N18 were built from an empty build folder, with the
-RTL at 67f4eb8 (MBIST results kept through `rst_n` alone, a TAP start in
-flight read as busy) and `bist_mode` timed in `func` at both levels. N18b
-is N18 with the last ECO step of 07a7551 run again, which takes out one
-buffer. The later flow commits change no result; a build from an empty
-folder at the current commit has not run, and `make signoff` has not run
-end to end in one call.
+Run N18c is run N18b with the RTL change of fe516ba (the BIST controller's
+run and reject toggles cleared whenever `axi_rst_n` is low) patched in by a
+functional ECO: two AND2 cells, five nets routed again, no other cell
+moved. The ECO is `make rtl-eco-top` (`flow/ktr_top/rtl_eco.tcl`, from
+9897496) on N18b's last ECO step's database, then `make finish-top
+TOP_FINISH_FROM=build/ktr_top/eco3/rtl_eco.odb`, `gds-top` and
+`spef-top`, each with make's `-o` on N18b's databases. The top signs off
+through `signoff/ktr_top_eco.toml`: the top's configuration with a
+[frozen] table against N18b, whose ports, pins, outline, placement and
+clock tree are kept. N18b is what the flow at 1db541d builds: partition E
+and run N18 from an empty build folder, with the last ECO step of 07a7551
+run again. The partition is unchanged, and its whole run was repeated at
+fe516ba, whose bench it shares.
 
-The top's whole run on N18b took 3 hours 50 minutes on 12 cores. After it,
-on the same layout, flat timing passes in every mode at SS and FF, the
-top's SPEF, chain definitions and views (LEF; Liberty at SS, TT and FF)
-were built again, and `make handoff` finds all 25 views. The own checks
-pass on N18b: scan shift on both levels, stats, the four-state reset check
-on the RTL and the routed netlists, MBIST through the TAP, and the top's IR
-drop under the MBIST load.
+The top's whole run on N18c (`signoff run signoff/ktr_top_eco.toml -j 12
+--record`) took 4 hours 14 minutes on 12 cores, with the partition's and
+the top's MBIST-load IR runs and the views beside it for part of the time;
+its `frozen` check finds 2 cells added, none moved, removed or resized. On
+N18c, flat timing passes in every mode at SS and FF, the top's SPEF, chain
+definitions and views (LEF; Liberty at SS, TT and FF) were built again, and
+`make handoff` finds all 25 views. The own checks pass on N18c: scan shift
+on both levels, stats, the four-state reset check on the RTL and the routed
+netlists, MBIST through the TAP, and both levels' IR drop under the MBIST
+load.
 
 The figures come from the runs recorded in `runs/` (this pass: the record
-of partition E and runs N18, N18b and N19); the run table is
-`runs/runs.csv`, and sign-off's own figures of both whole runs are in
-`runs/signoff.csv`. RTL changed after freeze at 67f4eb8 (section below).
-The top's whole run ran at 094c9a3 and the partition's just before ed27c61,
-which records its figures. The routed picture is of N18b.
+of the BIST toggle clear, and before it the record of partition E and runs
+N18, N18b and N19); the run table is `runs/runs.csv`, and sign-off's own
+figures of both whole runs are in `runs/signoff.csv`. The partition's whole run
+ran at 9897496 and the top's at c714f4d, both with the RTL of fe516ba. The routed picture is of N18c.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition E), 16 of 16 (top) | whole runs E and N18b |
+| Testbench, eleven runs | BENCH PASS | all pass, about 57 s in Verilator; sign-off `bench` 14 of 14 (partition E), 16 of 16 (top) | whole runs E and N18c |
 | Throughput | at least 3.8 keys per cycle | 4.00 | workload run |
 | First round key | at most 12 cycles | 11 | workload run |
-| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition passes | whole runs E and N18b |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition passes | whole runs E and N18b |
+| Coverage | 90% of lines and branches, in CI | top 98.9%, 99.0%; partition passes | whole runs E and N18c |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; partition passes | whole runs E and N18c |
 | Protocol models | no error, under 5 min each | 4.3 M and 0.23 M states, no error | `make model` |
 | Partition size | about 22,000 instances | 14,863 at synthesis; 19,548 placed (E) | whole run E |
-| Top size | about 19,000 own instances | 29,386 at synthesis, 49,162 placed (N18b) | whole run N18b, flow on N18b |
+| Top size | about 19,000 own instances | 29,391 at synthesis, 49,164 placed (N18c) | whole run N18c, flow on N18c |
 | Partition timing, 1.0 GHz at SS | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup +43.4 ps (func, the `bist_mode` paths), +74.7 ps (capture, mbist), hold +9.1 ps (E) | whole run E |
-| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup at SS +2.4 ps (func, mbist), +3.0 ps (capture), hold at FF +12.2 ps; worst slew 295.5 ps against 320 ps (N18b) | whole run N18b |
-| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes, 38 of 38 items (N18b) | whole run N18b |
-| Flat timing (own check) | as above | no failing endpoint: setup at SS +2.1 ps (func, mbist), +2.7 ps (capture), hold at FF +10.1 ps (N18b) | `make flat-timing` on N18b |
-| SLVT share | at most 28% | partition 4.1% (E); top 21.6% (N18b) | own check `stats-*` |
-| Hold buffers | under 10% of cell area | partition 5.27% (E); top 2.86% (N18b) | own check `stats-*` |
+| Top timing | no negative slack, every mode, SS and FF | sign-off `slack` passes: setup at SS +2.4 ps (func, mbist), +3.0 ps (capture), hold at FF +12.2 ps; worst slew 295.5 ps against 320 ps (N18c) | whole run N18c |
+| Port register skew | within 50 ps of the mean, every mode and corner | sign-off `clocks` passes, 38 of 38 items (N18c) | whole run N18c |
+| Flat timing (own check) | as above | no failing endpoint: setup at SS +2.1 ps (func, mbist), +2.7 ps (capture), hold at FF +10.1 ps (N18c) | `make flat-timing` on N18c |
+| SLVT share | at most 28% | partition 4.1% (E); top 21.6% (N18c) | own check `stats-*` |
+| Hold buffers | under 10% of cell area | partition 5.27% (E); top 2.86% (N18c) | own check `stats-*` |
 | Partition IR drop | at most 0.7% under both loads | workload passes in whole run E (19.7 mW); MBIST 0.294% (58.2 mW, E) | whole run E, `make ir-mbist-bank` |
-| Top IR drop | at most 1.7% under both loads | workload 0.38% VDD, 0.41% VSS (173.2 mW); MBIST 0.52% VDD, 0.52% VSS (472.9 mW) (N18b) | whole run N18b, `make ir-mbist-top` |
-| Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844 (E, N18b), each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
-| Scan shift simulation | all 16 chains | pass on E and on N18b, no mismatch | own check `scan-sim-*` |
-| Scan wire share | at most 5% | partition 4.39% (E); top 4.37% (N18b) | own check `stats-*` |
-| MBIST through the TAP | all 48 macros pass | pass on N18b's netlist (done 3,600 cycles after the start) | own check `mbist-gate` |
-| Four-state reset | no unknown control output | pass on the RTL at 67f4eb8 and on the routed netlists of E and N18b (240 cycles) | own checks `reset-check`, `reset-check-routed` |
-| DRC and LVS | clean | `drc`, `lvs` and `routing` pass at both levels; the top's `drc` ran on 544 of the die's 2,720 windows, which it draws | whole runs E and N18b |
-| Die | derived at RTL freeze | 845.64 x 319.95 um (0.271 mm2), from partition E's width | routed DEF of N18b |
+| Top IR drop | at most 1.7% under both loads | workload 0.38% VDD, 0.41% VSS (173.2 mW); MBIST 0.52% VDD, 0.52% VSS (472.9 mW) (N18c) | whole run N18c, `make ir-mbist-top` |
+| Scan chains | 16, equal within one flop | partition 304 to 305, block 2,843 to 2,844 (E, N18c), each through `u_bank0` to `u_bank7` and then the top segment | own check `stats-*` |
+| Scan shift simulation | all 16 chains | pass on E and on N18c, no mismatch | own check `scan-sim-*` |
+| Scan wire share | at most 5% | partition 4.39% (E); top 4.37% (N18c) | own check `stats-*` |
+| MBIST through the TAP | all 48 macros pass | pass on N18c's netlist (done 3,600 cycles after the start) | own check `mbist-gate` |
+| Four-state reset | no unknown control output | pass on the RTL at fe516ba and on the routed netlists of E and N18c (240 cycles) | own checks `reset-check`, `reset-check-routed` |
+| DRC and LVS | clean | `drc`, `lvs` and `routing` pass at both levels; the top's `drc` ran on 544 of the die's 2,720 windows, which it draws | whole runs E and N18c |
+| Die | derived at RTL freeze | 845.64 x 319.95 um (0.271 mm2), from partition E's width | routed DEF of N18c |
 
 The sizing parameter is `SLOTS` = 48: at 32 the RTL came to about 13,000
 instances a partition and its 2:1 core at 56% was shorter than the 84 um
@@ -78,23 +86,28 @@ SRAM macros.
 
 ### RTL freeze
 
-The RTL was frozen at 39f3215. It changed once after freeze, at 67f4eb8,
-in the top's BIST controller and TAP, for two faults that the interface
-specification, sections 7 to 9, shows: `rst_n` alone lost a finished
-MBIST run's results and could set BIST_STATUS bit 5, and a TAP capture
-right after a TAP start showed the previous run. The record of partition E
-and runs N18, N18b and N19 gives the reasons, the failing testbench runs
-before the change and the passing ones after it. Line and branch coverage
-is checked in CI. Any further RTL change needs a reason from a report, a
-review or a failing test, and the record that gives it.
+The RTL was frozen at 39f3215. The current RTL is fe516ba. The reasons for
+each change after freeze are in the run records: the record of the BIST
+toggle clear for fe516ba, and the record of partition E and runs N18, N18b
+and N19 for 67f4eb8. Line and branch coverage is checked in CI. Any further
+RTL change needs a reason from a report, a review or a failing test, and
+the record that gives it.
 
 ### Open work
 
+- The RTL change of fe516ba stands in `rtl/` itself, so a build from an
+  empty folder at this commit lays out the changed RTL in full, which has
+  not run. The requirements' form of an ECO keeps the frozen RTL in
+  `rtl/` and carries the change as a patch in `eco/` that make applies to
+  a copy, so that make rebuilds the start database; here N18c's start,
+  N18b, is rebuilt only at 1db541d, and the ECO stage and finish then run
+  at this commit with make's `-o` on its databases.
 - A build from an empty folder at the current commit, and one call of
   `make signoff` end to end (about five and a half hours on 15 cores; the
   top's whole run needs most of the machine's memory, so nothing heavy
   runs beside it). The steps of `make signoff` have each run on E and
-  N18b, the whole runs by `signoff run` directly.
+  N18b or N18c, the whole runs by `signoff run` directly, and `make
+  signoff` does not yet take the ECO stage or `signoff/ktr_top_eco.toml`.
 - The top's setup margin is small: +2.4 ps at SS on the paths from
   `inj_data[4]`, and +6.7 ps on flat timing from `u_bank4/lkp_ready`,
   which travels about 530 um from the west end of the north row to the
@@ -162,7 +175,10 @@ Other targets: `make place-bank views-bank place-top` (placed levels),
 `make views-top` and `make spef-top` (the top's abstract, timing models
 and SPEF), `make handoff` (every hand-off view present and not empty),
 `make signoff` (both levels from the RTL to GDS, the whole sign-off runs
-and the own checks), `make route-top gds-top` and the partition's
+and the own checks), `make rtl-eco-top` (the toggle-clear ECO of fe516ba
+on a top routed from the RTL before it, such as N18b from 1db541d; then
+`make finish-top TOP_FINISH_FROM=build/ktr_top/eco3/rtl_eco.odb` and
+`signoff run signoff/ktr_top_eco.toml`), `make route-top gds-top` and the partition's
 `make views-bank-corners gds-bank` (single levels), `make ir-bank`,
 `make ir-mbist-bank`, `make ir-top` and `make ir-mbist-top` (IR drop under
 each load), `make flat-timing` (flat timing across the hierarchy), `make
