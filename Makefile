@@ -258,6 +258,52 @@ place-top: $(TOP_DIR)/place/ktr_top.def
 
 .PHONY: synth-top place-top
 
+# ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+
+# rtl/ and tb/ hold the frozen design. The patches of eco/ are applied to a
+# copy of both, whose design file the ECO's sign-off reads; the routed top
+# takes the same change from flow/ktr_top/rtl_eco.tcl.
+ECO_DIR     = $(BUILD)/eco
+ECO_SOURCE  = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+
+$(ECO_DIR)/source.key: FORCE $(ECO_PATCHES) design.json
+	$(call stamp,$(ECO_PATCHES) design.json $(sort $(shell find rtl tb -type f)),)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.key
+	@echo "ECO source: $(notdir $(ECO_PATCHES))"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); source = sys.argv[1]; \
+	  moved = lambda files: [f"{source}/{name}" if name.split("/")[0] in ("rtl", "tb") else name for name in files]; \
+	  design["files"] = moved(design["files"]); design["bench"]["files"] = moved(design["bench"]["files"]); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
+
+eco-source: $(ECO_DIR)/design.json
+
+# The changed RTL synthesized as the top is, for the ECO's equivalence.
+$(ECO_DIR)/ktr_top/synth/inputs.key: FORCE $(ECO_DIR)/design.json $(TOP_SDC) $(BANK_DIR)/views/ktr_bank_ss.lib
+	$(call stamp,$(ECO_TOP_RTL) $(TOP_SDC) $(TOP_SDC_FILES) $(BANK_DIR)/views/ktr_bank_ss.lib tools/synth.tcl,$(call cell_libs,SS) $(DONT_USE))
+
+$(ECO_DIR)/ktr_top/synth/ktr_top.v: $(ECO_DIR)/ktr_top/synth/inputs.key
+	@mkdir -p $(@D)/reports
+	@echo "ktr_top synthesis of the ECO source"
+	@TOP=ktr_top RTL='$(ECO_TOP_RTL)' SDC=$(TOP_SDC) SDC_DIR=$(SDC_HELPER) \
+	  BLACK_BOXES=ktr_bank CELL_LIBS='$(call cell_libs,SS)' \
+	  MACRO_LIBS='$(BANK_DIR)/views/ktr_bank_ss.lib' \
+	  NETLIST=$@ STAGES=$(@D)/stages REPORTS=$(@D)/reports \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+synth-eco: $(ECO_DIR)/ktr_top/synth/ktr_top.v
+
+.PHONY: eco-source synth-eco
+
 all: place-bank views-bank place-top
 
 .PHONY: all
@@ -321,6 +367,10 @@ CI_OUT = $(BUILD)/ci
 ci-function:
 	signoff run signoff/ktr_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI_OUT)/top-function
 
+# Bench and design rules on the ECO source
+ci-eco: eco-source
+	signoff run signoff/ktr_top_eco.toml --only design,bench -j 12 --out $(CI_OUT)/eco-function
+
 # Constraints and taps of both placed levels
 ci-early: place-bank views-bank place-top
 	signoff run signoff/ktr_bank.toml --early $(BANK_DIR)/place/ktr_bank.def --out $(CI_OUT)/bank-early
@@ -329,26 +379,27 @@ ci-early: place-bank views-bank place-top
 
 ci:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory ci-function test-macro-read
+	$(MAKE) --no-print-directory ci-function ci-eco test-macro-read
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan test-handoff
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-eco ci-early
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Both levels from the RTL to GDS with the sign-off command, then the own
-# checks and the hand-off views, in four steps on the machine's 15 cores:
+# Both levels from the RTL to GDS with the sign-off command, the top with
+# its functional ECO, then the own checks and the hand-off views, in four
+# steps on the machine's 15 cores:
 #   1. the partition's whole run beside the top's layout, which needs only
-#      the partition's views;
+#      the partition's views, and the partition's models of every corner,
+#      which the top's run reads;
 #   2. the top's whole run, whose levels check reads the partition's
 #      report, beside the light own checks that need no top parasitics;
 #   3. the top's IR drop under the MBIST load, beside the views that no
-#      layout stage needs: the top's SPEF, abstract and timing models, and
-#      the partition's models of every corner;
+#      layout stage needs: the top's SPEF, abstract and timing models;
 #   4. flat timing on the top run's parasitics, and the scan views;
 # and then the check that every hand-off view is there.
 # The top's whole run needs most of the machine's memory: one on run N16
@@ -359,23 +410,25 @@ ci:
 # open work.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-bank finish-top gds-top \
+	$(MAKE) --no-print-directory -k -j 2 signoff-bank finish-top gds-top views-bank-corners synth-eco \
 	  SIGNOFF_JOBS=6 THREADS=8 TOP_THREADS=8 || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks \
 	  TOP_THREADS=12 CHECK_THREADS=2 || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 ir-mbist-top views-bank-corners views-top \
+	$(MAKE) --no-print-directory -k -j 2 ir-mbist-top views-top \
 	  IR_JOBS=8 THREADS=4 TOP_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing scan-views FLAT_THREADS=8 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The own checks of step 2: scan shift, scan statistics, reset and MBIST
-# on the routed netlists, then the partition's IR drop under the MBIST
+# on the routed netlists, the reset check on the ECO source, then the partition's IR drop under the MBIST
 # load, whose report the top's run of that load reads in step 3.
-signoff-checks:
+ECO_TOP_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(SIM_RTL))
+
+signoff-checks: eco-source
 	@status=0; \
 	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top stats-bank stats-top \
-	  reset-check reset-check-routed mbist-gate || status=1; \
+	  reset-check reset-check-routed mbist-gate RESET_RTL='$(ECO_TOP_RTL_FILES)' || status=1; \
 	$(MAKE) --no-print-directory ir-mbist-bank IR_JOBS=2 || status=1; \
 	exit $$status
 

@@ -23,9 +23,10 @@ top_late_env = $(top_env) CELL_LIBS='$(call cell_libs,SS)' FAST_LIBS='$(call cel
   MACRO_LEFS='$(TOP_BANK_VIEWS)/ktr_bank.lef' MACRO_LIBS='$(TOP_BANK_VIEWS)/ktr_bank_ss.lib' \
   FAST_MACRO_LIBS='$(TOP_BANK_VIEWS)/ktr_bank_ff.lib' NETLIST=$(TOP_DIR)/synth/ktr_top.v
 
-# A whole run by default; TOP_SIGNOFF_ONLY narrows it to some checks, such
-# as slack,electrical,clocks,routing,placement,grid between layouts.
-TOP_SIGNOFF       = signoff/ktr_top.toml
+# The top with the functional ECO, in a whole run by default;
+# TOP_SIGNOFF_ONLY narrows it to some checks, such as
+# slack,electrical,clocks,routing,placement,grid between layouts.
+TOP_SIGNOFF       = signoff/ktr_top_eco.toml
 TOP_SIGNOFF_ONLY ?=
 TOP_SIGNOFF_OUT  ?=
 
@@ -69,18 +70,20 @@ $(TOP_DIR)/eco2/reroute.odb: MARKERS = $(TOP_DIR)/eco2/eco.drc.rpt
 # of new and sized cells are routed again.
 $(eval $(call top_late_stage,last,flow/ktr_top/last.tcl,eco2,$(TOP_DIR)/eco2/reroute.odb,$(TOP_SDC) $(TOP_SDC_FILES) flow/lib/scenes.tcl $(TOP_DIR)/eco2/reroute.rcx.spef $(TOP_DIR)/eco2/reroute.slew.txt))
 
-# The RTL change after layout patched into the last ECO step's database
-# (rtl_eco.tcl). It is off the default path: a layout built from the
-# changed RTL needs no patch. The signed-off top is the layout built from
-# the RTL before the change with this stage and finish run on it, as
-# TOP_FINISH_FROM=$(TOP_DIR)/eco3/rtl_eco.odb gives.
+# The BIST toggle clear of eco/bist_toggle_clear.patch, patched into the
+# last ECO step's database of the layout built from the frozen RTL
+# (rtl_eco.tcl). Fill and the hand-off files then come from the finishing
+# stage.
 $(eval $(call top_late_stage,rtl_eco,flow/ktr_top/rtl_eco.tcl,eco3,$(TOP_DIR)/eco2/last.odb,))
 
 rtl-eco-top: $(TOP_DIR)/eco3/rtl_eco.odb
 
-# Fill goes on the database of the last ECO step, or on the routed one
-# where no ECO ran.
-TOP_FINISH_FROM ?= $(TOP_DIR)/eco2/last.odb
+$(TOP_DIR)/eco2/last.def: $(TOP_DIR)/eco2/last.odb
+	@test -f $@
+
+# Fill goes on the database of the functional ECO. TOP_FINISH_FROM names
+# another, such as the last ECO step's, for the frozen design alone.
+TOP_FINISH_FROM ?= $(TOP_DIR)/eco3/rtl_eco.odb
 
 $(eval $(call top_late_stage,ktr_top,flow/ktr_top/finish.tcl,final,$(TOP_FINISH_FROM),flow/lib/scenes.tcl))
 
@@ -236,7 +239,9 @@ scan-views: $(BANK_DIR)/final/ktr_bank.chains $(TOP_DIR)/final/ktr_top.chains
 
 # A whole run of the top needs most of the machine's memory, so it never
 # runs beside another whole run.
-signoff-top: $(TOP_DIR)/final/ktr_top.def $(TOP_DIR)/final/ktr_top.gds
+signoff-top: $(TOP_DIR)/final/ktr_top.def $(TOP_DIR)/final/ktr_top.gds $(TOP_DIR)/eco2/last.def \
+  $(ECO_DIR)/ktr_top/synth/ktr_top.v $(TOP_BANK_VIEWS)/ktr_bank.lef \
+  $(foreach corner,ss tt ff,$(TOP_BANK_VIEWS)/ktr_bank_$(corner).lib)
 	signoff run $(TOP_SIGNOFF) -j $(TOP_THREADS) -D bank_views=$(TOP_BANK_VIEWS) \
 	  $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) $(if $(TOP_SIGNOFF_OUT),--out $(TOP_SIGNOFF_OUT))
 
@@ -247,7 +252,7 @@ signoff-top: $(TOP_DIR)/final/ktr_top.def $(TOP_DIR)/final/ktr_top.gds
 # Each partition counts with the power of its own run under the same load,
 # so the partition's run of that load must exist on the GDS merged here.
 # These targets judge the routed top as it stands and never rebuild it.
-TOP_MBIST_SIGNOFF = signoff/ktr_top_mbist_load.toml
+TOP_MBIST_SIGNOFF = signoff/ktr_top_eco_mbist_load.toml
 TOP_IR_OUT        = $(BUILD)/signoff-ir-top
 TOP_IR_MBIST_OUT  = $(BUILD)/signoff-ir-mbist-top
 

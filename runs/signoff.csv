@@ -1,8 +1,8 @@
 name,figure,value
 ktr_bank,bench_beats_per_cycle,4
 ktr_bank,bench_first_key_cycles,11
-ktr_bank,bench_mbist_end_ns,54194.6
-ktr_bank,bench_mbist_start_ns,51638.6
+ktr_bank,bench_mbist_end_ns,43460.6
+ktr_bank,bench_mbist_start_ns,40904.6
 ktr_bank,bench_workload_cycles,6000
 ktr_bank,bench_workload_end_ns,20348.1
 ktr_bank,bench_workload_start_ns,14348.1

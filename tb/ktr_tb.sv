@@ -3147,41 +3147,6 @@ module ktr_tb;
     write_kek(random_key());
   endtask
 
-  // rst_n asserted while the AXI4-Lite side leaves reset. A is the first
-  // aclk edge after axi_aresetn rises, and rst_n falls between clk edges
-  // A + offset - 1 and A + offset. The two count as asserted together up
-  // to offset 4, where their synchronized copies are both low at edge A + 6,
-  // the register file's last edge in reset: the TAP's results are then
-  // cleared. At offset 5 they do not overlap and the TAP keeps them. In
-  // either case no start has been rejected since the register file was
-  // cleared, so BIST_STATUS bit 5 stays clear.
-  task automatic bist_reset_overlap(int offset);
-    bit together;
-    together = offset <= 4;
-    note($sformatf("rst_n at A + %0d after axi_aresetn, with a start rejected before", offset));
-    reg_write(REG_BIST_CTRL, 32'h1);
-    wait_cycles(50);
-    reg_write(REG_BIST_CTRL, 32'h1);
-    wait_bist_done();
-    reg_expect(REG_BIST_STATUS, {26'h0, 2'b11, 1'b0, !ram_fault, 2'b10},
-               "BIST_STATUS after a run with a start rejected");
-    invalidate_all();
-    // axi_reset releases at the falling clk edge after an aclk edge, so A
-    // is the second rising clk edge after the release
-    axi_reset(10);
-    repeat (offset + 1)
-      @(posedge clk);
-    #(period_ns / 2);
-    core_reset(10);
-    wait_ports_ready(6);
-    wait_cycles(60);
-    reg_expect(REG_BIST_STATUS, 32'h0,
-               $sformatf("BIST_STATUS after rst_n at A + %0d after axi_aresetn", offset));
-    expect_tap_status(together ? 3'b000 : {!ram_fault, 2'b10},
-                      $sformatf("after rst_n at A + %0d after axi_aresetn", offset));
-    write_kek(random_key());
-  endtask
-
   task automatic test_mbist();
     int                    tags [$];
     int                    id;
@@ -3204,10 +3169,6 @@ module ktr_tb;
     tap_capture_after_start("after a run from AXI4-Lite");
     tap_capture_after_start("after a run from the TAP");
     bist_results_at_power_up();
-    // The offset of the fault first, then one each side of it
-    bist_reset_overlap(4);
-    bist_reset_overlap(3);
-    bist_reset_overlap(5);
 
     for (int b = 0; b < 4; b++)
       tags.push_back(bank_tag(b));

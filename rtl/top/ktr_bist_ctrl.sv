@@ -123,10 +123,7 @@ module ktr_bist_ctrl
 
   // rst_n alone abandons a run in progress and keeps the last run's results,
   // whose toggles the register file would otherwise read as a new run or
-  // rejection. Both resets together, as at power-up, clear the results.
-  // The toggles are cleared at every edge at which axi_rst_n is low, so
-  // that the register file's copies, taken at each of its edges in reset,
-  // always match them when it leaves reset (end of this block).
+  // rejection. Both resets together, as at power-up, clear them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q      <= S_IDLE;
@@ -139,6 +136,8 @@ module ktr_bist_ctrl
         done_q              <= 1'b0;
         owner_q             <= 1'b0;
         slots_invalidated_q <= 1'b0;
+        run_toggle_q        <= 1'b0;
+        reject_toggle_q     <= 1'b0;
       end
     end else begin
       bist_start_q <= 1'b0;
@@ -203,13 +202,6 @@ module ktr_bist_ctrl
           state_q <= S_IDLE;
         end
       endcase
-    end
-
-    // Every clk edge inside the AXI4-Lite reset, whatever rst_n: a start
-    // or rejection there is not reported, as the register file is cleared
-    if (!axi_rst_n) begin
-      run_toggle_q    <= 1'b0;
-      reject_toggle_q <= 1'b0;
     end
   end
 
