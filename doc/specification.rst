@@ -603,14 +603,14 @@ much. At the top each partition counts with the power of its own run under
 the same load, so the partition's MBIST run must be made first, on the GDS
 that the top merges. The runs are listed below.
 
-========= ========= ====================================== ==================
-Load      Level     Configuration                          Target
-========= ========= ====================================== ==================
-Streaming Partition ``signoff/ktr_bank.toml``              ``ir-bank``
-MBIST     Partition ``signoff/ktr_bank_mbist_load.toml``   ``ir-mbist-bank``
-Streaming Top       ``signoff/ktr_top.toml``               ``ir-top``
-MBIST     Top       ``signoff/ktr_top_mbist_load.toml``    ``ir-mbist-top``
-========= ========= ====================================== ==================
+========= ========= ========================================= ==================
+Load      Level     Configuration                             Target
+========= ========= ========================================= ==================
+Streaming Partition ``signoff/ktr_bank.toml``                 ``ir-bank``
+MBIST     Partition ``signoff/ktr_bank_mbist_load.toml``      ``ir-mbist-bank``
+Streaming Top       ``signoff/ktr_top_eco.toml``              ``ir-top``
+MBIST     Top       ``signoff/ktr_top_eco_mbist_load.toml``   ``ir-mbist-top``
+========= ========= ========================================= ==================
 
 13. Budgets
 ===========

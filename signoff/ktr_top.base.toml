@@ -16,7 +16,7 @@ related_clocks = [["clk", "aclk"]]
 # It is pinned because a run with its own --out would otherwise take the
 # newest partition report beside it, whatever its load. The MBIST load sets
 # workload and bank_report with -D, together with
-# signoff/ktr_top_mbist_load.toml.
+# signoff/ktr_top_eco_mbist_load.toml.
 [vars]
 bank_views  = "build/ktr_bank/final/views"
 bank_report = "build/signoff/ktr_bank/report.json"
