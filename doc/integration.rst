@@ -228,7 +228,7 @@ The scan-chain definitions give the order, length and inversion of every
 chain, traced from the final DEF (``make scan-views``). The library's scan
 flop has only an inverted output, so a chain can invert.
 
-On the routed top of run N18c (``make views-top``), the abstract has 1,157
+On the routed top of run N20c (``make views-top``), the abstract has 1,157
 signal pins and the two supply pins, and each model 2,298 timing groups.
 ``make views-top-placed`` writes the same views of the placed top, with the
 placed partition's views and estimated wires, into ``ktr_top/place/views``.

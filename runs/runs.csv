@@ -144,3 +144,11 @@ date,level,slots,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,re
 2026-12-28,ktr_top,48,functional ECO and fill (run N18c; flow's extraction),-0.0087,-0.024,0.0124,,0,7011,49164,2026-12-28-bist-toggle-reset-eco
 2026-12-28,ktr_top,48,whole sign-off run (run N18c),0.0024,,0.0122,,0,7011,49164,2026-12-28-bist-toggle-reset-eco
 2026-12-28,ktr_top,48,flat timing (run N18c),0.0021,0.000,0.0101,,,7011,49164,2026-12-28-bist-toggle-reset-eco
+2026-12-29,ktr_bank,48,whole sign-off run (partition E; clean build at e09082a),0.0434,,0.0091,,0,3532,19548,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,clock tree (run N20),-0.1714,-61.576,-0.0698,,,6715,45006,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,routed and extracted (run N20),-0.0978,-17.913,-0.0607,,,6715,45006,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,ECO round 1 (run N20),-0.0507,-3.044,0.0116,,,6990,48782,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,ECO round 2 (run N20),-0.0029,-0.028,0.0122,,,7001,48987,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,functional ECO and fill (run N20c; flow's extraction),-0.0092,-0.016,0.0124,,,7001,48988,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,whole sign-off run (run N20c),0.0035,,0.0122,,0,7001,48988,2026-12-29-clean-build-eco-form
+2026-12-29,ktr_top,48,flat timing (run N20c),-0.0006,-0.001,0.0101,,,7001,48988,2026-12-29-clean-build-eco-form
